@@ -53,8 +53,6 @@ module chip_registers #(
 
   localparam logic [31:0] CHIP_NAME = 32'h474F_524C;
 
-  localparam logic [63:0] RESULT_STOPPED = 64'd2;
-
   typedef enum logic [1:0] {
     STATE_IDLE,
     STATE_EXECUTE,
@@ -185,16 +183,13 @@ module chip_registers #(
           end
         end
 
-        // A core soft reset loses the request inside the engine, so finish it here as stopped
+        // Wait for the engine's result
+        // A core soft reset is itself a ring command, so none can start
+        // while an engine command is pending here.
         STATE_ENGINE_PENDING: begin
           if (ctl_rvalid_q) begin
             result_data        <= ctl_rdata_q;
             result_error       <= 1'b0;
-            acknowledge_toggle <= !acknowledge_toggle;
-            state              <= STATE_IDLE;
-          end else if (core_soft_reset) begin
-            result_data        <= ctl_write ? RESULT_STOPPED : 64'd0;
-            result_error       <= !ctl_write;
             acknowledge_toggle <= !acknowledge_toggle;
             state              <= STATE_IDLE;
           end
