@@ -103,7 +103,7 @@ ci-units:
 	tests/unit/chip/run.sh 4
 
 ci-function:
-	signoff run signoff/goral_chip.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/chip_function
+	signoff run signoff/goral_chip.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/chip_function
 	signoff run signoff/goral_qe.toml --only lock,design --out $(CI_OUT)/qe_function
 
 ci-flow: QE_VARIANT = ci
