@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part
-in it. Each case below was worked through step by step, and the plan was
-fixed where the case held. Rows R1 to R12 come from the first review and rows
-R13 to R16 from a second reading of the plan. Bench runs are named by their
+Each row is a case from the plan's design review in which the plan failed,
+with the fix that the plan now has and the test or run that covers it. Rows
+R1 to R12 come from the review of the first plan, and rows R13 to R16 from a
+later review of the engine and the egress. Bench runs are named by their
 plusargs (for example ``test=purge``). The state of each check is in the
 README and in runs/.
 
