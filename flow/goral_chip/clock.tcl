@@ -253,42 +253,77 @@ foreach iterm [$pad_net getITerms] {
 }
 puts "Clock: $moved sinks moved to the root net clock_root"
 
-# Move each clock gate to its flops
-# The placer leaves a gate beside its enable logic, so its output would
-# drive a long wire to the root of its branch. A centre that falls on a
-# macro or its halo moves to the nearest edge of the halo, so that the
-# legalizer does not part the gate from its buffer.
-set halo [expr {round($::chip_macro_halo * $dbu)}]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-}
-set gates 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_*gcp_* [[$inst getMaster] getName]]} continue
-  set sum_x 0.0
-  set sum_y 0.0
-  set loads 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr loads
-  }
-  if {!$loads} continue
-  set x [expr {round($sum_x / $loads)}]
-  set y [expr {round($sum_y / $loads)}]
-  foreach box $macro_boxes {
-    lassign $box x0 y0 x1 y1
+# Move a point (dbu) that falls on a macro or its halo to the nearest edge
+# of the halo
+proc off_macros {x y} {
+  set block [ord::get_db_block]
+  set halo [expr {round($::chip_macro_halo * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
     if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
     set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
       [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
     lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
   }
+  return [list $x $y]
+}
+
+# Return the centre (dbu) of some pins, off the macros
+proc pins_centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [off_macros [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
+}
+
+# Move each clock gate to its flops
+# The placer leaves a gate beside its enable logic, so its output would
+# drive a long wire to the root of its branch. A centre on a macro moves to
+# the edge of its halo, so that the legalizer does not part the gate from
+# its buffer.
+set gates 0
+set splits 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*gcp_* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [lindex [[$iterm getInst] getLocation] 1] $iterm]
+    }
+  }
+  if {![llength $loads]} continue
+
+  # Split the flops at each gap across a macro row
+  # Clock wires cannot cross an SRAM upright below Metal5, so a branch
+  # whose flops lie on both sides of a row detoured round it at every
+  # level. Each group beyond the largest gets a buffer of its own, and
+  # only that one wire goes round.
+  set groups {}
+  set group {}
+  set last {}
+  foreach entry [lsort -integer -index 0 $loads] {
+    lassign $entry y iterm
+    if {$last ne "" && $y - $last > $::chip_split_gap * $dbu} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $iterm
+    set last $y
+  }
+  lappend groups $group
+  set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+
+  lassign [pins_centre [lindex $groups 0]] x y
   $inst setLocation $x $y
 
   # Give the gate a strong driver
@@ -297,7 +332,6 @@ foreach inst [$block getInsts] {
   set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_gate_driver_$gates]
   $driver setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
   $driver setPlacementStatus PLACED
-  set gated [[$inst findITerm GCLK] getNet]
   set local [odb::dbNet_create $block clock_gate_net_$gates]
   $local setSigType CLOCK
   [$inst findITerm GCLK] disconnect
@@ -305,8 +339,24 @@ foreach inst [$block getInsts] {
   [$driver findITerm A] connect $local
   [$driver findITerm X] connect $gated
   incr gates
+
+  foreach group [lrange $groups 1 end] {
+    lassign [pins_centre $group] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_split_$splits]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_split_net_$splits]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr splits
+  }
 }
-puts "Clock: $gates clock gates moved to the centre of their flops, each with a buffer"
+puts "Clock: $gates clock gates moved to the centre of their flops, each with a buffer, and $splits split branches"
 
 # Pass the tree builder's flags
 # CTS_ARGS replaces the flow's own, so they are repeated. The root nets get

@@ -43,3 +43,44 @@ puts "Wrote $report_dir/goral_final_electrical_$corner.rpt"
 # Report the clock sinks and the hold buffers
 chip_clock_report $corner $report_dir/goral_clock_final_$corner.rpt
 chip_hold_buffers
+
+# Write the clock structure for its picture
+# Each line joins the driver of a trunk, tap, root or gate net to its loads.
+# Macros and pads are written as boxes.
+if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set channel [open $report_dir/goral_clock_lines.txt w]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_IOPad* [$master getName]]} {
+      set box [$inst getBBox]
+      puts $channel [format "box %.1f %.1f %.1f %.1f" [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+        [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![regexp {^(clk_core_pad|clock_trunk|clock_tap|clock_root$|clock_gate_net|clock_split_net)} $name -> kind]} continue
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } else {
+        lappend loads [list $x $y]
+      }
+    }
+    if {$driver eq ""} continue
+    foreach load $loads {
+      puts $channel [format "line %s %.1f %.1f %.1f %.1f" $kind [expr {[lindex $driver 0] / $dbu}] \
+        [expr {[lindex $driver 1] / $dbu}] [expr {[lindex $load 0] / $dbu}] [expr {[lindex $load 1] / $dbu}]]
+    }
+  }
+  close $channel
+  puts "Wrote $report_dir/goral_clock_lines.txt"
+}

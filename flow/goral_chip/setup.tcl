@@ -112,3 +112,7 @@ set ::chip_qe_insertion {slow 1.079 fast 0.474}
 # Clock branches whose flops arrive more than this (ns) ahead of the latest
 # branch are delayed
 set ::chip_branch_window 0.15
+
+# A gated branch is split where its flops leave a vertical gap wider than
+# this (um), which only a macro row makes
+set ::chip_split_gap 150.0
