@@ -649,6 +649,12 @@ with its own clock. Both sides of the ingress FIFO stay reset until both
 domains are out of reset, and words are dropped until the first in_soc after
 that.
 
+After any reset ends (for a chip reset, when rst_n rises), the ingress takes
+words from the fifth rising edge of in_clk on. Words at the first four edges
+are dropped, so a cell whose word 0 comes at one of them is lost whole and is
+not counted. This holds for in_clk up to 66 MHz, and also when in_clk is
+stopped across the reset.
+
 After a chip reset or a core soft reset the engine sweeps its three memories
 for 1,024 cycles, with every buffer line returned to the free list. During the
 sweep arriving cells are discarded and counted in NO_BUFFER_DROPS, and engine

@@ -18,6 +18,7 @@
     c.rule = 1'b0;
     c.nobuffer = 0;
     c.t_first = 0.0;
+    c.first_edge = 0;
     c.t_last = 0.0;
     c.dead_after = 0.0;
     c.left = 0;
@@ -91,8 +92,10 @@
         in_word_time = $realtime;
         in_word_cell = driven.cell_index;
         in_word_index = driven.word;
-        if (driven.word == 0)
+        if (driven.word == 0) begin
           cells[driven.cell_index].t_first = $realtime;
+          cells[driven.cell_index].first_edge = in_edges;
+        end
         if (driven.word == CELL_WORDS - 1 || (cells[driven.cell_index].kind == KIND_SHORT && driven.word == 0))
           cells[driven.cell_index].t_last = $realtime;
       end

@@ -247,12 +247,14 @@
   static task run_reset_chip();
     int cbr = 40;
     int other = 41;
-    int iterations = 6;
+    int iterations = 9;
     int first;
     int trigger;
     int probe;
     int after;
     int position;
+    int planned;
+    bit stopped;
     realtime t13;
     realtime release_time;
 
@@ -276,14 +278,22 @@
         @(negedge in_clk);
       while (!(in_word_cell == trigger && in_word_index >= 12));
       t13 = in_word_time + in_period;
-      wait_until(t13 + it * 5 * core_period / iterations);
+      wait_until(t13 + (it % 6) * 5 * core_period / 6);
       in_queue.delete();
       chip_reset_assert();
       note($sformatf("iteration %0d: rst_n %0.2f cycles after a word 13 was sampled", it,
                      ($realtime - t13) / core_period));
 
+      // Stop in_clk across the release in the last three iterations, so that
+      // the core side is ready before the first in_clk edge and only the
+      // in_clk side decides which edge takes the first word.
+      stopped = it >= 6;
+      planned = stopped ? it - 3 : 2 + it % 5;
+      if (stopped)
+        pause_in_clock();
+
       // First ingress word and first ring frame right after release
-      in_hold_edges = 1 + it % 5;
+      in_hold_edges = planned - 1;
       probe = queue_cell(cbr);
       cells[probe].leave = 0;
       cells[probe].offer = 0;
@@ -293,12 +303,22 @@
       #(200.0);
       chip_reset_release();
       release_time = $realtime;
+      if (stopped)
+        resume_in_clock_at(release_time + (6.0 + $urandom_range(2000) / 1000.0) * core_period);
       wait_egress_running(release_time);
       wait_ingress_idle();
       in_hold_edges = 0;
-      position = $rtoi((cells[probe].t_first - release_time) / in_period + 0.999);
-      cells[probe].nobuffer = (position >= 5) ? 1 : -1;
-      note($sformatf("first cell after release sampled at in_clk edge %0d", position));
+
+      // Words at the first four in_clk edges are dropped, so the cell counts only from the fifth
+      position = cells[probe].first_edge;
+      check(position == planned, $sformatf("first cell after release sampled at in_clk edge %0d, planned %0d",
+                                           position, planned));
+      cells[probe].nobuffer = (position >= 5) ? 1 : 0;
+      if (stopped)
+        note($sformatf("first cell after release sampled at in_clk edge %0d, in_clk stopped across the release",
+                       position));
+      else
+        note($sformatf("first cell after release sampled at in_clk edge %0d", position));
 
       // Cleared contexts and registers, and the count of the first cell
       if (it == 0) begin
@@ -306,7 +326,9 @@
         expect_value(ENG_GUARANTEE + 16'd1, 64'h7FF, 64'd0, "G[1] after rst_n");
       end
       expect_result(ENG_GUARANTEE, 64'd64, 0, "G[0]");
-      expect_range(REG_NO_BUFFER_DROPS, cells[probe].nobuffer == 1 ? 1 : 0, 1, "NO_BUFFER_DROPS after rst_n");
+      expect_range(REG_NO_BUFFER_DROPS, cells[probe].nobuffer, cells[probe].nobuffer,
+                   $sformatf("NO_BUFFER_DROPS after rst_n, first word 0 at in_clk edge %0d", position));
+      expect_range(REG_CELLS_IN, 0, 0, "CELLS_IN after rst_n, before traffic");
       run_checks();
       param_change(PARAM_G + 0, 64, release_time, $realtime);
 
@@ -430,6 +452,11 @@
     cut_cell_reset(cbr, 1'b0);
     cut_cell_reset(cbr, 1'b1);
 
+    // One cell at a chosen in_clk edge after each kind of soft reset
+    edge_cell_reset(cbr, 1'b0, 3);
+    edge_cell_reset(cbr, 1'b0, 5);
+    edge_cell_reset(cbr, 1'b1, 4);
+
     expect_value(REG_CONTROL, 64'h3, 64'd0, "CONTROL after soft resets");
     expect_chip_counters("reset_soft");
     expect_range(REG_LENGTH_ERRORS, 0, iterations + 2, "LENGTH_ERRORS after soft resets");
@@ -506,6 +533,58 @@
     check(count_after >= count_before && count_after - count_before <= 1,
           $sformatf("LENGTH_ERRORS went from %0d to %0d for one cell cut by a %s soft reset", count_before, count_after,
                     kind));
+  endtask
+
+  // Stop in_clk with the ingress idle, run a soft reset, and start in_clk
+  // again with word 0 of a cell at the given edge. The ingress takes words
+  // from the fifth edge after the reset, so an earlier cell is dropped whole
+  // and a later one leaves.
+  static task edge_cell_reset(int circuit, bit core, int planned);
+    logic [63:0] count_before;
+    logic [63:0] count_after;
+    int base;
+    int probe;
+    int next;
+    int position;
+    string kind;
+    realtime t_stop;
+
+    kind = "ingress";
+    if (core)
+      kind = "core";
+    drain();
+    reg_read(REG_CELLS_IN, count_before);
+    pause_in_clock();
+    base = in_edges;
+    if (core) begin
+      core_soft_reset(t_stop);
+      restore_guarantees(t_stop);
+    end else begin
+      void'(reg_post(REG_CONTROL, 64'd2));
+      ring_flush();
+    end
+
+    // Queue the cell behind idle words, then one more cell
+    push_idle(planned - 2);
+    probe = queue_cell(circuit);
+    cells[probe].leave = (planned >= 5) ? 1 : 0;
+    cells[probe].offer = (planned >= 5) ? 1 : 0;
+    push_idle(4);
+    next = queue_cell(circuit);
+    cells[next].leave = 1;
+    resume_in_clock_at($realtime + in_period);
+    drain();
+
+    position = cells[probe].first_edge - base;
+    note($sformatf("%s soft reset with in_clk stopped: cell %0d sampled at in_clk edge %0d, %s", kind, probe,
+                   position, cells[probe].left > 0 ? "left" : "dropped"));
+    check(position == planned, $sformatf("cell after a %s soft reset sampled at in_clk edge %0d, planned %0d", kind,
+                                         position, planned));
+    check_cells_left(probe, next, $sformatf("after a %s soft reset", kind));
+    reg_read(REG_CELLS_IN, count_after);
+    check(count_after - count_before == 64'(1 + cells[probe].offer),
+          $sformatf("CELLS_IN went from %0d to %0d across the %s soft reset with a cell at in_clk edge %0d",
+                    count_before, count_after, kind, position));
   endtask
 
   // Every command on one circuit under traffic

@@ -44,6 +44,7 @@
   static function void chip_reset_assert();
     core_reset_allowed = 1'b1;
     rst_n = 1'b0;
+    in_edges = 0;
     reset_assert_time = $realtime;
     ring_abort();
     cells_lost_at($realtime);

@@ -64,6 +64,7 @@
     bit          rule;
     int          nobuffer;
     realtime     t_first;
+    int          first_edge;
     realtime     t_last;
     realtime     dead_after;
     int          left;
