@@ -5,7 +5,7 @@ set -u
 shopt -s nullglob
 cd "$(dirname "$0")/../.."
 
-build=build/tb/sim
+build=${TB_BUILD:-build/tb/sim}
 mkdir -p "$build/logs"
 
 # Take each argument as the plusargs of one run, or make every run
