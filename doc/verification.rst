@@ -418,7 +418,11 @@ Mutants
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
 the bars are 26 and 14 caught. You repeat the check with::
 
-  signoff run signoff/goral_chip.toml --only lock,design,bench,mutants -j 6
+  signoff run signoff/goral_chip.toml --only lock,design,bench,mutants -j 4
+
+It takes about five minutes. The output folder keeps the command line of each
+mutant's last run in ``mutants/runs/N.log.cmd``, which you can repeat on its
+own. The testbench built there selects the mutant with ``+signoff_mutant=N``.
 
 The draw depends on the text of each expression, so it moved when the
 engine's per-class and per-path arrays were rewritten with constant indices.
@@ -446,9 +450,30 @@ engine's per-class and per-path arrays were rewritten with constant indices.
      - class 0 backlog, path classes by parity
      - 25 of 30
      - 18 of 20
+   * - after the rewrite
+     - first in_clk edges after a reset
+     - 26 of 30
+     - 18 of 20
 
-The last row is the current testbench. Its two new checks catch the
-survivors 9 and 15 of the current draw:
+The last row is the current testbench, and both bars are met. Its new checks
+catch survivor 23:
+
+- Mutant 23 selects the scan bypass of the in_clk reset synchronizer in
+  functional mode, so the in_clk side leaves reset when its source rises
+  instead of two in_clk edges later. The interface states under Resets that
+  the ingress takes words from the fifth in_clk edge after a reset ends. In the
+  last three iterations of ``test=reset_chip``, in_clk is stopped across the
+  release of rst_n and started again 6 to 8 cycles later, with word 0 of the
+  first cell at edge 3, 4 or 5. ``test=reset_soft`` does the same across two
+  ingress soft resets (edges 3 and 5) and one core soft reset (edge 4). The
+  cells at edges 3 and 4 must be dropped whole, and the mutant takes words
+  from edge 3. NO_BUFFER_DROPS then reads 1 instead of 0 after rst_n, and
+  after the soft resets those cells leave and CELLS_IN counts them. While
+  in_clk runs, the mutant moves the first word by one edge at some phases
+  only, so the iterations with the first cell at edges 2 to 6 catch it by
+  chance (with ``+seed=3``, not with the default seed).
+
+The row before it added two checks, which catch the survivors 9 and 15:
 
 - Mutant 9 writes the head of class 0 on every head write of any class
   (``list_class == c`` stuck at 1 for c = 0 in qe_scheduler). It shows only
@@ -475,10 +500,10 @@ and ``class_of[266]`` is the class of path 122. An inverted register output
 also feeds the register's own hold path, so the stored value toggles every
 cycle until it is written again.
 
-The all-modules bar is still not met. Sign-off ran each survivor below
-against all twelve runs with a testbench built on the mutated design, and
-every run passed. None of them can be seen at the pads in the zero-delay
-simulation.
+Sign-off ran each survivor below against all twelve runs with a testbench
+built on the mutated design, and every run passed. None of them can be seen
+at the pads in the zero-delay simulation, with every clock running during its
+resets.
 
 .. list-table::
    :header-rows: 1
@@ -492,27 +517,24 @@ simulation.
        ingress_assembly
      - The framer would take a word without in_soc as a cell word while it
        hunts after a reset. The capture side of the FIFO is reset with it and
-       drops every word before the first in_soc, so the framer never gets
-       such a word. ``test=errors`` sends 20 words before the first in_soc.
+       drops every word before the first in_soc, and the framer never returns
+       to the hunt state without a reset, so it never gets such a word.
+       ``test=errors`` sends 20 words before the first in_soc.
    * - 12
      - The free-list prefetch no longer marks the second line valid
      - The free list then reads the link of its head in phase 0 of every
        slot instead of once after each pop. The read returns the same line,
-       and phase 0 of the link memory belongs to the prefetch alone, so only
-       the number of reads changes.
+       because pushes and splices write only the link of the tail and a
+       prefetch runs only while the list holds two lines or more. Phase 0 of
+       the link memory belongs to the prefetch alone, and the dequeue's link
+       data is taken at the edge before the new read lands, so only the
+       number of reads changes.
    * - 17
      - First stage of the system reset synchronizer stuck at 1
      - The chip registers leave reset one clk_core edge after rst_n rises
-       instead of two. Nothing reaches them in that cycle, because the ring,
-       ingress and core domains are still in reset.
-   * - 23
-     - The scan bypass of the in_clk reset synchronizer selected in
-       functional mode
-     - The in_clk side leaves reset when its source rises instead of two
-       in_clk edges later, so words are taken one or two edges earlier after
-       a reset. The interface gives no edge count for leaving reset, so no
-       run can fail on it. ``test=reset_soft`` stops in_clk across two soft
-       resets to try it.
+       instead of two. Every input of them comes from the ingress or core
+       domain, which are still in reset at that edge, or from the ring,
+       which has not received a whole frame by then.
    * - 28
      - ``b_cmd`` of qe_pipeline without reset
      - The slot phase is held at 0 in reset, so ``b_cmd`` takes the reset
