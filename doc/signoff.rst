@@ -349,6 +349,33 @@ of the RTL. The RTL's handling of unknown values is optimistic, and the
 netlist's is closer to the gates. The run sends no cells and no ring frames,
 and tries neither the soft resets nor scan mode.
 
+Gate-level runs
+---------------
+
+``gate_sim.py`` runs the twelve runs of the chip testbench on the netlists of
+both levels, first the synthesized ones (``1_2_yosys.v``) and then the final
+ones (``6_final.v``, with clock trees, scan and repair cells). Cell models are
+built by Yosys from the kit's typical Liberty, the clock gates come from
+``scripts/scan_shift/clock_gate.v``, and the SRAMs use the kit's behavioural
+models. scan_en and test_mode stay at 0, as the testbench drives them.
+
+Every sequential cell gets a clock-to-output delay of 50 ps, and every other
+cell none. This is needed because the line slices' entry registers sit behind
+clock gates. In a zero-delay simulation of a flat netlist, Verilator updates
+the gated clock after the clk_core registers have taken their new values, so
+the entry registers load the next word or the next SRAM read. Sign-off's own
+gate-level check runs that way and fails every run (see the pending list).
+With the 50 ps delay, every register samples before any output moves, as in
+silicon, whose clock tree and gate delays are judged by static timing. The
+delayed models make Verilator slow. The 24 runs took 85 minutes of
+simulation and 40 minutes of wall time at four in parallel, with
+``test=ring`` alone at 12 minutes on the synthesized netlist and 15 on the
+final one, against 3 s on the RTL.
+
+Each run is an item (``synth/test=latency`` and so on) that passes only on
+its last line ``BENCH PASS``. A missing netlist, a build error or a time-out
+of an hour fails the item.
+
 Scan shift
 ----------
 
@@ -398,6 +425,10 @@ QE_NETLIST, CHIP_SPEF_DIR, QE_SPEF_DIR, CHIP_REPORT and PARASITICS
      - a copy of the RTL in which the egress out_valid register has lost its
        reset
      - ``known out_valid``
+   * - ``swapped_cell.sed``
+     - a copy of the chip's synthesized netlist in which the first two-input
+       NAND (an address bit of the line write in buffer_control) is a NOR
+     - ``synth/test=latency``
 
 Results
 -------

@@ -18,6 +18,7 @@ define own_check_steps
 	$(SIGNOFF_STEP) latency $(OWN_CHECKS_ENV) python3 $(SIGNOFF_SCRIPTS)/latency.py
 	$(SIGNOFF_STEP) utilization $(OWN_CHECKS_ENV) python3 $(SIGNOFF_SCRIPTS)/utilization.py
 	$(SIGNOFF_STEP) four_state python3 $(SIGNOFF_SCRIPTS)/four_state.py
+	$(SIGNOFF_STEP) gate_sim $(OWN_CHECKS_ENV) python3 $(SIGNOFF_SCRIPTS)/gate_sim.py --jobs 4
 	$(SIGNOFF_STEP) scan_netlists bash -c '$(CURDIR)/scripts/scan_shift/netlist.sh $(CHIP_FINAL)/6_final.odb $(SCAN_NETLISTS)/goral_chip.v && $(CURDIR)/scripts/scan_shift/netlist.sh $(QE_FINAL)/6_final.odb $(SCAN_NETLISTS)/goral_qe.v'
 	$(SIGNOFF_STEP) scan_shift env SCAN_WORK=$(OWN_CHECKS_OUT)/scan_shift $(CURDIR)/scripts/scan_shift/run.sh $(SCAN_NETLISTS)/goral_chip.v $(SCAN_NETLISTS)/goral_qe.v
 endef

@@ -99,3 +99,23 @@ of each run is beside this table.
      - 0 after the clock-net fix
      - 0 router markers
      - -
+   * - goral_chip_gatesim
+     - c8540ab (RTL of the final2 netlists), goral_qe run 5
+     - both, gate level
+     - gate-level runs on synthesized and final netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - goral_qe sign-off, signoff 1.6d
+     - c8540ab (RTL), d513c41 (flow), routed run 5
+     - goral_qe
+     - sign-off (SIGNOFF OPEN on mutants, 28 checks passed)
+     - 0.515, sign-off
+     - 0.000
+     - 0.099 fast, sign-off
+     - 0
+     - 0
+     - 273,459

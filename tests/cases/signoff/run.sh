@@ -125,6 +125,22 @@ else
   judge $name "$work/four_state_good.log" "$work/four_state_bad.log"
 fi
 
+# Gate-level run of a chip netlist with one cell swapped
+name=swapped_cell.sed
+echo "Case $name: gate-level run, test=latency"
+rm -rf "$work/swapped"
+mkdir -p "$work/swapped"
+sed -f "$cases/$name" "$chip_results/1_2_yosys.v" > "$work/swapped/1_2_yosys.v"
+if cmp -s "$chip_results/1_2_yosys.v" "$work/swapped/1_2_yosys.v"; then
+  echo "Case $name: FAILED, the edit changed nothing in the netlist"
+  failed=1
+else
+  gate=(python3 "$scripts/gate_sim.py" --stage synth --runs "+test=latency" --jobs 2)
+  "${gate[@]}" --out "$work/gate_good" > "$work/gate_good.log" 2>&1
+  "${gate[@]}" --chip-results "$work/swapped" --out "$work/gate_bad" > "$work/gate_bad.log" 2>&1
+  judge $name "$work/gate_good.log" "$work/gate_bad.log"
+fi
+
 if [ "$failed" -ne 0 ]; then
   echo "Sign-off script cases: FAIL"
   exit 1
