@@ -547,6 +547,7 @@
     int next;
     int position;
     string kind;
+    string outcome;
     realtime t_stop;
 
     kind = "ingress";
@@ -576,8 +577,11 @@
     drain();
 
     position = cells[probe].first_edge - base;
+    outcome = "dropped";
+    if (cells[probe].left > 0)
+      outcome = "left";
     note($sformatf("%s soft reset with in_clk stopped: cell %0d sampled at in_clk edge %0d, %s", kind, probe,
-                   position, cells[probe].left > 0 ? "left" : "dropped"));
+                   position, outcome));
     check(position == planned, $sformatf("cell after a %s soft reset sampled at in_clk edge %0d, planned %0d", kind,
                                          position, planned));
     check_cells_left(probe, next, $sformatf("after a %s soft reset", kind));
