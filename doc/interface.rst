@@ -653,7 +653,9 @@ After any reset ends (for a chip reset, when rst_n rises), the ingress takes
 words from the fifth rising edge of in_clk on. Words at the first four edges
 are dropped, so a cell whose word 0 comes at one of them is lost whole and is
 not counted. This holds for in_clk up to 66 MHz, and also when in_clk is
-stopped across the reset.
+stopped across the reset. rst_n is asynchronous to in_clk, so when it rises
+within the setup time of an in_clk edge, the count can start one edge later.
+A source should therefore send its first cell from the sixth edge on.
 
 After a chip reset or a core soft reset the engine sweeps its three memories
 for 1,024 cycles, with every buffer line returned to the free list. During the
