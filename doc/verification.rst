@@ -22,7 +22,8 @@ can pass one or more runs as arguments::
 
   tests/tb/run.sh "+test=latency" "+test=random +seed=3"
 
-Logs are written to ``build/tb/sim/logs``. ``+ring_trace`` prints every ring
+Logs are written to ``build/tb/sim/logs``, or under the folder that
+``TB_BUILD`` names. ``+ring_trace`` prints every ring
 frame. Sign-off makes the same runs from the list in ``design.json`` and adds
 ``+period_ns=9.645``, which sets the clk_core period.
 
@@ -156,12 +157,16 @@ Runs
        at which out_clk rises with word 0, at most 24 cycles for each cell.
      - R8. Requirements, Targets (latency).
    * - ``test=reset_chip``
-     - Six chip resets of 200 ns during traffic at 66 MHz, asserted 0 to 4.2
-       cycles after a word 13 is sampled. After release, a cell whose word 0
-       is sampled at in_clk edge 2 to 6, and a ring frame sampled from the
-       third ring_clk edge on.
-     - No cell queued before the reset leaves after it. The first cell counts
-       in NO_BUFFER_DROPS (see Limits). The first ring frame, a circuit
+     - Nine chip resets of 200 ns during traffic at 66 MHz, asserted 0 to 4.2
+       cycles after a word 13 is sampled. After the first six releases, a
+       cell whose word 0 is sampled at in_clk edge 2 to 6. In the last three,
+       in_clk stops across the release and restarts 6 to 8 cycles later, with
+       word 0 of the first cell at edge 3, 4 or 5. A ring frame is sampled
+       from the third ring_clk edge on.
+     - No cell queued before the reset leaves after it. A first cell at
+       edge 5 or later reaches the engine during its sweep and counts in
+       NO_BUFFER_DROPS; one at edge 4 or earlier is dropped by the ingress
+       and counts nowhere, and CELLS_IN reads 0. The first ring frame, a circuit
        write, is accepted and waits for the sweep. Contexts and G read 0
        after rst_n, and an unconfigured circuit discards. Traffic works after
        each reset.
@@ -172,14 +177,18 @@ Runs
        place a word 13 from 1 cycle before to 2.75 cycles after the end of
        the CONTROL frame. Then one ingress and one core soft reset, each with
        in_clk stopped after word 6 of a cell, so that its last seven words
-       arrive after the reset, followed by one more cell.
+       arrive after the reset, followed by one more cell. Last, with in_clk
+       stopped across each reset, a cell at in_clk edge 3 and one at edge 5
+       after two ingress soft resets, and one at edge 4 after a core soft
+       reset.
      - Core reset: cells queued before it never leave, out_clk stops low for
        at least 32 cycles, WEIGHT returns to its reset value, STATUS bit 1 is
        0, the circuit keeps its path and depth limit, and cells are admitted
        once G is written again. Ingress reset: out_clk keeps running and
        every cell through the FIFO before it leaves. No cell is corrupted or
        sent twice. The cut cell never leaves and adds 0 or 1 to
-       LENGTH_ERRORS, and the cell after it leaves. CONTROL reads 0,
+       LENGTH_ERRORS, and the cell after it leaves. A cell at edge 3 or 4
+       after a soft reset never leaves, and the one at edge 5 leaves. CONTROL reads 0,
        CELLS_IN, CELLS_OUT and NO_BUFFER_DROPS within range, LENGTH_ERRORS at
        most one per reset.
      - R1, R6, R15. Interface, Ingress outcomes (cut cell).
@@ -314,11 +323,12 @@ Limits
 
 These points rest on a reading of the interface, or are not covered:
 
-- The interface does not give how many clock edges a domain takes to leave
-  reset after rst_n rises. The bench sends the first ring frame so that it is
-  sampled at the third ring_clk edge, and requires the first cell to be
-  counted only when its word 0 is sampled at the fifth in_clk edge or later.
-  A cell at an earlier edge may be dropped whole.
+- The interface gives the first in_clk edge at which the ingress takes
+  words after a reset (the fifth), but not the first ring_clk edge. The bench
+  sends the first ring frame so that it is sampled at the third ring_clk
+  edge. Edge counts are exact in the zero-delay simulation. The one edge
+  more that the interface allows when rst_n rises close to an in_clk edge
+  is not modelled.
 - For a soft reset the end of the reset is not visible at the pads, except
   out_clk for the core domain, so the first access after it is placed by
   timing rather than at a known cycle. The sweep across a FIFO transfer is
@@ -368,11 +378,11 @@ The last runs of ``tests/tb/run.sh`` on the RTL with LINE_ENTRIES 4:
      - 20 cycles
    * - ``test=reset_chip``
      - pass
-     - 44,539
+     - 73,628
      -
    * - ``test=reset_soft``
      - pass
-     - 64,943
+     - 87,048
      -
    * - ``test=commands``
      - pass
@@ -407,7 +417,7 @@ The last runs of ``tests/tb/run.sh`` on the RTL with LINE_ENTRIES 4:
      - 46,733
      -
 
-The twelve runs take 9.3 s of wall time after a 10 s build, and 711,000
+The twelve runs take 12.9 s of wall time after a 12 s build, and 762,000
 clk_core cycles. Most of it is ring traffic, at 7.3 us a frame, and
 ``test=ring`` alone takes 2.7 s, mostly for its 512 configuration frames.
 The bench check of sign-off, build included, takes 12 s.
@@ -551,3 +561,14 @@ resets.
      - The engine holds free_valid low from enq_written until its decision,
        so the head line cannot change between the line request and the
        enqueue, and ``enq_addr`` carries the same line either way.
+
+Coverage
+--------
+
+Sign-off's coverage check runs the twelve runs on the RTL with line and
+branch coverage, and CI runs it with the bench and mutant checks (``make
+ci-function``). The bars are 90% of lines and of branches. With the
+current testbench on the RTL of commit c02f03a it reads 98.9% of lines and
+98.2% of branches of goral_chip, goral_qe included. The
+project excludes no code from coverage. The check itself leaves out one
+point in a constant function.
