@@ -6,7 +6,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(CHIP_SDC_FILE)
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer Metal4
+chip_clock_wires
 estimate_parasitics -placement
 
 # Join the early lines to the trunk
@@ -17,6 +17,46 @@ foreach inst [$block getInsts] {
   [$inst findITerm A] connect [$block findNet [$source getValue]]
   puts "Clock balance: [$inst getName] joined to [$source getValue]"
 }
+estimate_parasitics -placement
+
+# Split clock drivers above the fanout limit
+# The tree builder gives the root of a 64-flop gated branch 16 loads,
+# against Liberty's limit of 8. Every load of such a driver gets one more
+# buffer, in groups of at most 8 by position, so that the branch keeps
+# its balance.
+proc split_clock_fanout {limit master} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {$driver eq "NULL" || [llength $loads] <= $limit} continue
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set sorted [lsort -integer -index 0 $loads]
+    for {set index 0} {$index < $groups} {incr index} {
+      set group [lrange $sorted [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+      set pins [lmap load $group {get_pins [[[lindex $load 2] getInst] getName]/[[[lindex $load 2] getMTerm] getName]}]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / double([$block getDbUnitsPerMicron])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double([$block getDbUnitsPerMicron])}]
+      insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
+        -buffer_name clock_fanout_$split -net_name clock_fanout_net_$split
+      incr split
+    }
+  }
+  return $split
+}
+puts "Clock fanout: [split_clock_fanout 8 sg13g2_buf_16] buffers added"
 estimate_parasitics -placement
 
 # Even out the branches

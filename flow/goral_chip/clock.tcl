@@ -6,7 +6,7 @@ source $::env(CHIP_FLOW_DIR)/release.tcl
 # Clock nets are routed on Metal3 to Metal5, and the flow's figure for
 # clock wires is that of the lower layers, four times too resistive for
 # the trunk and the tap lines.
-set_wire_rc -clock -layer Metal4
+chip_clock_wires
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -306,8 +306,9 @@ foreach inst [$block getInsts] {
   # Split the flops at each gap across a macro row
   # Clock wires cannot cross an SRAM upright below Metal5, so a branch
   # whose flops lie on both sides of a row detoured round it at every
-  # level. Each group beyond the largest gets a buffer of its own, and
-  # only that one wire goes round.
+  # level. Each group beyond the largest gets a copy of the gate of its
+  # own, which the tree reaches like any other gate. A buffer on the gated
+  # net instead ran round the row and made its flops 0.5 ns late.
   set groups {}
   set group {}
   set last {}
@@ -342,12 +343,23 @@ foreach inst [$block getInsts] {
 
   foreach group [lrange $groups 1 end] {
     lassign [pins_centre $group] x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_split_$splits]
-    $buffer setLocation $x $y
+    set clone [odb::dbInst_create $block [$inst getMaster] clock_gate_copy_$splits]
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {$name eq "GCLK" || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      [$clone findITerm $name] connect [$iterm getNet]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_gate_copy_driver_$splits]
+    $buffer setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_split_net_$splits]
+    set local [odb::dbNet_create $block clock_gate_copy_local_$splits]
+    $local setSigType CLOCK
+    set net [odb::dbNet_create $block clock_gate_copy_net_$splits]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $gated
+    [$clone findITerm GCLK] connect $local
+    [$buffer findITerm A] connect $local
     [$buffer findITerm X] connect $net
     foreach iterm $group {
       $iterm disconnect
@@ -356,7 +368,7 @@ foreach inst [$block getInsts] {
     incr splits
   }
 }
-puts "Clock: $gates clock gates moved to the centre of their flops, each with a buffer, and $splits split branches"
+puts "Clock: $gates clock gates moved to the centre of their flops, each with a buffer, and $splits copies for split branches"
 
 # Pass the tree builder's flags
 # CTS_ARGS replaces the flow's own, so they are repeated. The root nets get

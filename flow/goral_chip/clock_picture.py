@@ -17,7 +17,7 @@ layout.dbu = 0.01
 top = layout.create_cell("clock")
 layers = {}
 colors = {"box": 0x404040, "clk_core_pad": 0xd00000, "clock_trunk": 0xd00000, "clock_root": 0xd00000,
-          "clock_tap": 0x0060ff, "clock_gate_net": 0x00a000, "clock_split_net": 0xff8000}
+          "clock_tap": 0x0060ff, "clock_gate_net": 0x00a000, "clock_gate_copy_net": 0xff8000}
 for index, name in enumerate(colors):
     layers[name] = layout.layer(index + 1, 0)
 with open(args.lines) as lines:

@@ -39,6 +39,9 @@ export ADDITIONAL_TYP_LIBS += $(SRAM_DIR)/lib/$(SRAM_1024X64)_typ_1p20V_25C.lib 
 export PLATFORM_TCL = $(CHIP_FLOW_DIR)/setup.tcl
 CHIP_LIB_DIR = $(CHIP_ROOT)/flow/lib
 
+# Wire parasitics fitted to the kit's extraction, one set a corner
+export LAYER_PARASITICS_FILE = $(CHIP_FLOW_DIR)/parasitics.tcl
+
 # Timing corners
 # Synthesis also reads the engine's SRAM views, so that the shared SRAM
 # wrappers elaborate although goral_qe stays a black box.
@@ -91,8 +94,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # search (RequiredCmp::requiredsSave) once out_clk is a generated clock, so
 # placement is driven by wire length and the resizer repairs timing after it.
 export GPL_TIMING_DRIVEN = 0
-export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0.10
+export HOLD_SLACK_MARGIN = 0.08
+# Repair slew and load 30% inside their limits
+# Routed nets across the SRAM rows came out far longer than their estimate,
+# and a size-1 buffer or gate at its limit then had slews of 2 to 4 ns.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 export SKIP_REPORT_METRICS = 1
 # Scan chains are stitched by location once the flops are placed.
 export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW_DIR)/stitch.tcl
@@ -113,8 +121,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export POST_CTS_TCL = $(CHIP_FLOW_DIR)/balance.tcl
 # Hold margin (ns) that the out_clk output paths are repaired to at the
-# fast corner
-export EGRESS_HOLD_MARGIN = 0.10
+# fast corner. The pads fall 0.2 ns faster than they rise, and the routed
+# chip lost 0.16 ns against a margin of 0.10.
+export EGRESS_HOLD_MARGIN = 0.40
+# Hold and removal margin (ns) of the scan-mode input paths at both corners
+export SCAN_HOLD_MARGIN = 0.15
 
 # Routing
 export FASTROUTE_TCL = $(CHIP_LIB_DIR)/routing.tcl
@@ -124,6 +135,8 @@ export MAX_ROUTING_LAYER = Metal5
 export OR_SEED = 7
 
 # Finishing
+# Routed stage that extract.tcl reads, before the repair of the routed chip
+export EXTRACT_STAGE = 6_final
 # Decap cells break M1.b next to some cells, so the rows are filled with
 # plain fill cells only.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

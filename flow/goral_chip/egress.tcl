@@ -12,8 +12,7 @@ read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(CHIP_SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer Metal4
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -10,8 +10,13 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(CHIP_SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(RESULTS_DIR)/6_final.spef
+source $::env(LAYER_PARASITICS_FILE)
+
+# Read the extraction with sign-off's capacitance scale for this corner
+set scaled $::env(RESULTS_DIR)/6_final_$corner.spef
+exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT [dict get $::chip_rc_scale $corner] PF/" \
+  $::env(RESULTS_DIR)/6_final.spef > $scaled
+read_spef -corner $corner $scaled
 set report_dir $::env(REPORTS_DIR)
 
 # Summarize slack
@@ -61,7 +66,7 @@ if {$corner eq "slow"} {
   }
   foreach net [$block getNets] {
     set name [$net getName]
-    if {![regexp {^(clk_core_pad|clock_trunk|clock_tap|clock_root$|clock_gate_net|clock_split_net)} $name -> kind]} continue
+    if {![regexp {^(clk_core_pad|clock_trunk|clock_tap|clock_root$|clock_gate_net|clock_gate_copy_net)} $name -> kind]} continue
     set driver {}
     set loads {}
     foreach iterm [$net getITerms] {

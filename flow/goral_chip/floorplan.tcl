@@ -98,6 +98,34 @@ place_bondpad -bond $::env(IO_BONDPAD_NAME) $pad_names \
 # Put each port's pin on its bond pad only. The detailed router takes one
 # pin a port, and the pad cell's own pin abuts the bond pad.
 place_io_terminals IO_BOND_*/pad
+
+# Move the port pins down to Metal5
+# Sign-off holds every signal net, its port included, to Metal5 and below.
+# The bond pad's pin has the same square on every layer from Metal2 up, so
+# each port pin keeps its place and size on Metal5.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set lowered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "Metal5"} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {![llength $boxes]} continue
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set pin [odb::dbBPin_create $bterm]
+    foreach box [lsort -unique $boxes] {
+      odb::dbBox_create $pin $metal5 {*}$box
+    }
+    $pin setPlacementStatus $status
+    incr lowered
+  }
+}
+puts "Moved $lowered signal port pins to Metal5"
 remove_io_rows
 
 # Place the line-slice SRAMs

@@ -56,8 +56,8 @@ proc chip_mean_arrival {pins corner} {
 }
 
 # Return the pin ahead of a flop's branch: the CLK pin of the clock gate
-# above it, the input of the buffer of a split branch, or for a free flop
-# the input of the buffer that drives the register tree
+# above it, or for a free flop the input of the buffer that drives the
+# register tree
 proc chip_branch_input {pin} {
   set net [get_nets -of_objects [get_pins $pin]]
   while {1} {
@@ -73,9 +73,6 @@ proc chip_branch_input {pin} {
     set cell [get_cells -of_objects $driver]
     if {[string match *gcp* [get_property $cell ref_name]]} {
       return [get_full_name $cell]/CLK
-    }
-    if {[string match clock_split_* [get_full_name $cell]]} {
-      return [get_full_name $cell]/A
     }
     if {[get_full_name $net] eq "clock_root_regs" || ![string match sg13g2_buf_* [get_property $cell ref_name]]} {
       return [get_full_name $cell]/A

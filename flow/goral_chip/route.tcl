@@ -13,6 +13,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0
 
+# Give Metal2 a little more room
+# One vertical track still overflowed at goral_qe's south-west corner,
+# where the bus to its west pins meets the line-slice channel.
+set_global_routing_layer_adjustment Metal2 0.6
+
 set block [ord::get_db_block]
 # Guard the goral_qe boundary
 # goral_qe's abstract has no antenna values, so a chip wire that reaches one

@@ -1,0 +1,87 @@
+# goral_chip scan port delay
+
+# Load the clock tree with the scan constraints
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(CHIP_ROOT)/constraints/goral_chip_scan.sdc
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Return the worst hold or removal slack (ns) of the paths from a port
+# over the corners of the session
+proc port_min_slack {port} {
+  set worst 1.0e9
+  foreach corner $::env(CORNERS) {
+    set paths [find_timing_paths -from $port -path_delay min -corner $corner \
+      -group_path_count 1 -endpoint_path_count 1]
+    foreach path $paths {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+# Delay each tester input behind its pad
+# In scan mode every input counts from the clk_core edge with no minimum
+# delay, while the flops see the edge after the 3.3 ns tree, so shift
+# data and the rst_n bypass miss hold and removal by up to 2.3 ns. A
+# chain of delay cells on the pad's core net delays every load of the
+# port alike. The functional budgets of these ports leave room for it.
+set block [ord::get_db_block]
+set total 0
+foreach port [get_ports -quiet [all_inputs -no_clocks]] {
+  set name [get_full_name $port]
+  if {$name in {test_mode scan_en}} continue
+  set start [port_min_slack $port]
+  if {$start >= $::env(SCAN_HOLD_MARGIN)} continue
+  set pad NULL
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      set pad [$iterm getInst]
+    }
+  }
+  if {$pad eq "NULL"} {
+    utl::warn FLW 50 "$name has no input pad, so its scan paths are left."
+    continue
+  }
+  set label [string map {[ _ ] {}} $name]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set loads [lmap iterm [[[$pad findITerm p2c] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {[$iterm getInst] getLocation} else continue
+  }]
+  set location [list [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads] / $dbu}] \
+    [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads] / $dbu}]]
+
+  # Measure one cell, then add the rest at once
+  set slack $start
+  set count 0
+  set step 0.0
+  while {$slack < $::env(SCAN_HOLD_MARGIN) && $count < 12} {
+    set batch [expr {$step > 0.0 ? max(1, int(ceil(($::env(SCAN_HOLD_MARGIN) - $slack) / $step))) : 1}]
+    for {set index 0} {$index < $batch && $count < 12} {incr index} {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets [[[$pad findITerm p2c] getNet] getName]] \
+        -location $location -buffer_name ${label}_scan_hold -net_name ${label}_scan_held
+      incr count
+    }
+    estimate_parasitics -placement
+    set previous $slack
+    set slack [port_min_slack $port]
+    if {$step == 0.0} {
+      set step [expr {max(0.1, $slack - $previous)}]
+    }
+  }
+  incr total $count
+  puts [format "Scan hold: %-14s %.3f ns to %.3f ns by %d delay cells" $name $start $slack $count]
+}
+puts "Scan hold: $total delay cells"
+
+# Legalize the delay cells
+global_connect
+detailed_placement
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/4_cts.odb
