@@ -6,6 +6,13 @@ patience = 4
 [vars]
 qe_views = "build/flow/goral_qe/views"
 qe_results = "build/flow/goral_qe/results/ihp-sg13g2/goral_qe/base"
+chip_results = "build/flow/goral_chip/results/ihp-sg13g2/goral_chip/base"
+
+# the GDS with its seal ring and fill, from make chip-gds
+[files]
+synth = "$chip_results/1_2_yosys.v"
+odb = "$chip_results/6_final.odb"
+gds = "$chip_results/goral_chip.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

@@ -130,6 +130,12 @@ export SCAN_HOLD_MARGIN = 0.15
 # Routing
 export FASTROUTE_TCL = $(CHIP_LIB_DIR)/routing.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW_DIR)/route.tcl
+# Repair after the routed extraction instead of on the global route
+# With slew and load repaired 30% inside their limits, each repair at
+# global route rerouted a congested region again and had covered half the
+# nets after 10 minutes. eco.tcl repairs the routed chip on sign-off's
+# extraction.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export OR_SEED = 7

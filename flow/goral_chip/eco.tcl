@@ -1,1 +1,139 @@
-# goral_chip ECO
+# goral_chip routed repair
+
+# Load the routed chip
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(CHIP_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+
+# Leave out the forwarded clock
+# With both corners in this session, out_clk takes the latency of one
+# corner against data of the other. Its output paths are checked a corner
+# a session in the final report.
+set_false_path -to [get_clocks out_clk]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Set the routing layers and reserves of the global route
+source $::env(FASTROUTE_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
+set_global_routing_layer_adjustment Metal2 0.6
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.0
+
+# Read the routed chip's extraction at each corner
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
+}
+
+# Print slack and limit misses at each corner
+proc eco_summary {label} {
+  foreach corner $::env(CORNERS) {
+    lassign [corner_slack $corner max] setup setup_total
+    lassign [corner_slack $corner min] hold hold_total
+    puts [format "ECO %s, %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \
+      $label $corner $setup $setup_total $hold $hold_total]
+  }
+  puts [format "ECO %s: %d slew and %d capacitance misses" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+eco_summary before
+
+# Record every instance and its master, and the pins of every net
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]]
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins [$net getName] [net_pins $net]
+}
+
+# Repair on the extracted wires
+# Changed nets are estimated from placement until they are routed again.
+# Buffers are not removed, since a merged net would keep its old wire.
+set ::env(SKIP_BUFFER_REMOVAL) 1
+remove_fillers
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Legalize only the new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "ECO: [llength $changed] new or resized cells"
+
+# Drop the wires of every net whose pins changed or moved
+set dropped {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dropped [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+    dict set dropped $name $net
+  }
+}
+dict for {name net} $dropped {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: wires of [dict size $dropped] nets dropped"
+global_route -end_incremental
+
+# Route the changed nets
+set route_args [list -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(REPORTS_DIR)/goral_eco_drc.rpt]
+detailed_route {*}$route_args
+
+# Repair antennas on the rerouted nets
+# Each round reroutes the nets that got a diode, which can break the
+# rule again elsewhere, so up to two rounds are run.
+set round 0
+while {[check_antennas] && $round < 2} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr round
+}
+check_antennas -report_file $::env(REPORTS_DIR)/goral_eco_antennas.log
+
+# Fill the rows again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Write the repaired chip as the fill stage
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

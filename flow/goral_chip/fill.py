@@ -51,20 +51,79 @@ for layer in (ACTIV_FILL, GATPOLY_FILL, (1, 0), (5, 0)):
     free -= db.Region(top.shapes(layout.layer(*layer))).sized(margin)
 print(f"Free area for fill: {free.area() * dbu * dbu / 1e6:.3f} mm2", flush=True)
 
-# Draw the fill tile
-# Each tile holds a 3.4 um Activ square and a 1.4 x 3.4 um GatPoly bar 1.1 um
-# beside it, on a 7.0 x 5.0 um pitch.
-tile = layout.create_cell("goral_fill_tile")
-tile.shapes(layout.layer(*ACTIV_FILL)).insert(db.Box(0, 0, int(3.4 / dbu), int(3.4 / dbu)))
-tile.shapes(layout.layer(*GATPOLY_FILL)).insert(db.Box(int(4.5 / dbu), 0, int(5.9 / dbu), int(3.4 / dbu)))
-pitch_x = int(round(7.0 / dbu))
-pitch_y = int(round(5.0 / dbu))
-tile_box = db.Box(0, 0, pitch_x, pitch_y)
+# Split the free area between Activ and GatPoly fill
+# Bands 20 um tall every 500 um take GatPoly squares, and the rest takes
+# Activ squares, 1.1 um away from them. Activ squares alone left the chip
+# at 14.99% GatPoly against the kit's 15%, and a tile with both on a 7.0
+# x 5.0 um pitch left it at 33.5% Activ against 35%.
+die = top.bbox()
+bands = db.Region()
+for y in range(die.bottom, die.top, int(round(500.0 / dbu))):
+    bands.insert(db.Box(die.left, y, die.right, y + int(round(20.0 / dbu))))
+poly_free = free & bands
+activ_free = free - bands.sized(margin)
 
-# Fill the free area
-top.fill_region(free, tile.cell_index(), tile_box, db.Point(0, 0))
-placed = sum(instance.size() for instance in top.each_inst() if instance.cell_index == tile.cell_index())
-print(f"Placed {placed} fill tiles, {placed * 3.4 * 3.4 / 1e6:.3f} mm2 of Activ", flush=True)
+
+# Fill a region with squares drawn in the top cell
+# fill_region places a tile cell, and its squares are then copied into the
+# top cell itself, since the layout must hold exactly the cells of the
+# database.
+def fill_squares(region, layer, side, pitch):
+    tile = layout.create_cell("goral_fill_tile")
+    square = db.Box(0, 0, int(round(side / dbu)), int(round(side / dbu)))
+    tile.shapes(layer).insert(square)
+    step = int(round(pitch / dbu))
+    top.fill_region(region, tile.cell_index(), db.Box(0, 0, step, step), db.Point(0, 0))
+    count = 0
+    for instance in list(top.each_inst()):
+        if instance.cell_index != tile.cell_index():
+            continue
+        for transform in instance.cell_inst.each_trans():
+            top.shapes(layer).insert(square.transformed(transform))
+            count += 1
+        instance.delete()
+    layout.delete_cell(tile.cell_index())
+    return count
+
+
+# Fill with 4.0 um squares
+# Activ squares stand 0.6 um apart and GatPoly squares 0.8 um, within the
+# kit's fill widths and spaces.
+activ = fill_squares(activ_free, layout.layer(*ACTIV_FILL), 4.0, 4.6)
+poly = fill_squares(poly_free, layout.layer(*GATPOLY_FILL), 4.0, 4.8)
+print(f"Placed {activ} Activ squares ({activ * 16.0 / 1e6:.3f} mm2) and {poly} GatPoly squares "
+      f"({poly * 16.0 / 1e6:.3f} mm2)", flush=True)
+
+# Fill Metal1 over the filler cells
+# The kit's metal fill keeps out of the cell rows, and rows of logic with
+# filler cells read 19.7 to 24.9% Metal1 in 800 um windows against the
+# kit's 25%. Between the rails of each run of filler cells a strip goes,
+# 0.6 um from any Metal1 and 1.0 um from any transistor, at least 1.0 um
+# wide.
+fillers = db.Region()
+for instance in top.each_inst():
+    if layout.cell(instance.cell_index).name.startswith("sg13g2_fill_"):
+        fillers.insert(instance.bbox())
+fillers.merge()
+
+
+# Read the shapes of the cell rows and the top cell only
+# The macros and pads lie outside every row, and reading their insides
+# took ten minutes.
+def row_shapes(layer):
+    shapes = top.begin_shapes_rec_touching(layer, fillers.bbox())
+    for name in ("RM_IHPSG13_*", "goral_qe", "sg13g2_IOPad*", "sg13g2_Filler*", "sg13g2_Corner", "bondpad*"):
+        shapes.unselect_cells(name)
+    return db.Region(shapes)
+
+
+metal1 = row_shapes(layout.layer(8, 0)) + row_shapes(layout.layer(8, 2))
+trans = row_shapes(layout.layer(26, 0))
+strips = fillers - metal1.sized(int(round(0.6 / dbu))) - trans.sized(int(round(1.0 / dbu)))
+half = int(round(0.5 / dbu))
+strips = (strips & inside).sized(-half).sized(half)
+top.shapes(layout.layer(8, 22)).insert(strips)
+print(f"Metal1 strips over filler cells: {strips.area() * dbu * dbu / 1e6:.3f} mm2", flush=True)
 
 layout.write(args.out)
 print(f"Wrote {args.out} in {time.time() - start:.0f} s", flush=True)

@@ -7,7 +7,7 @@ CHIP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CHIP_CONFIG) \
   WORK_HOME=$(CHIP_WORK_HOME) NUM_CORES=8
 CHIP_RESULTS = $(CHIP_WORK_HOME)/results/ihp-sg13g2/goral_chip
 
-.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-route chip-finish chip-cells \
+.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-route chip-finish chip-eco chip-cells \
   chip-report chip-final-report chip-gds
 
 chip-synth:
@@ -19,21 +19,40 @@ chip-floorplan:
 chip-place:
 	$(CHIP_ORFS) FLOW_VARIANT=$(CHIP_VARIANT) place
 
-# Build the tree, then repair and check the out_clk output paths with one
-# corner loaded at a time
+# Build the tree, delay the scan inputs with the scan constraints, then
+# repair and check the out_clk output paths with one corner loaded at a time
+# The extra sessions rewrite 4_cts.odb, so a stamp keeps them to one run.
 CHIP_RUN = $(CHIP_ORFS) FLOW_VARIANT=$(CHIP_VARIANT) run
-chip-cts:
+CHIP_CTS_DONE = $(CHIP_RESULTS)/$(CHIP_VARIANT)/goral_cts.done
+CHIP_ECO_DONE = $(CHIP_RESULTS)/$(CHIP_VARIANT)/goral_eco.done
+chip-cts: $(CHIP_CTS_DONE)
+$(CHIP_CTS_DONE):
 	$(CHIP_ORFS) FLOW_VARIANT=$(CHIP_VARIANT) cts
+	$(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/scan_hold.tcl RUN_LOG_NAME_STEM=goral_scan_hold
 	for corner in fast slow; do \
 	  $(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/egress.tcl \
 	    RUN_LOG_NAME_STEM=goral_egress_$$corner CORNERS=$$corner || exit 1; \
 	done
+	touch $@
 
-chip-route:
+chip-route: chip-cts
 	$(CHIP_ORFS) FLOW_VARIANT=$(CHIP_VARIANT) route
 
-chip-finish:
+# Finish, repair the routed chip on its extracted wires, report it again
+# and stream the GDS with its seal ring and fill
+chip-finish: chip-route
 	$(CHIP_ORFS) FLOW_VARIANT=$(CHIP_VARIANT) finish
+	$(MAKE) --no-print-directory chip-eco
+	$(MAKE) --no-print-directory chip-gds
+
+# Repair the routed database and write it as the fill stage again, so that
+# the flow's final report and GDS are taken from the repaired chip
+chip-eco: $(CHIP_ECO_DONE)
+$(CHIP_ECO_DONE):
+	$(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/extract.tcl RUN_LOG_NAME_STEM=goral_extract
+	$(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/eco.tcl RUN_LOG_NAME_STEM=goral_eco
+	$(CHIP_ORFS) FLOW_VARIANT=$(CHIP_VARIANT) do-6_report do-gds
+	touch $@
 
 # Add the seal ring and fill to the GDS alone
 # The kit's sealring.py draws the ring, fill.py copies it into the top cell
