@@ -105,6 +105,6 @@ reason = "a ring command is held on ring_clk from its request toggle until the a
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control_ring.u_registers.result_error", "u_control_ring.u_registers.result_data"]
-to = ["u_control_ring.u_frame.fetch_error", "u_control_ring.u_frame.fetch_data"]
+from = ["u_control_ring.u_registers.result_data"]
+to = ["u_control_ring.u_frame.fetch_data"]
 reason = "a command's result is held on clk_core from its acknowledge toggle until the next command, and is read on ring_clk after the synchronized toggle"
