@@ -119,3 +119,23 @@ of each run is beside this table.
      - 0
      - 0
      - 273,459
+   * - goral_chip_close, placed
+     - c02f03a (RTL), 98cb434 (flow)
+     - goral_chip
+     - clock tree, placement parasitics
+     - no miss of the 0.10 ns margin
+     - 0.000
+     - 0.080 after repair, both corners
+     - -
+     - -
+     - 589,787
+   * - goral_chip_close, routed
+     - c02f03a (RTL), 41f7b69 (flow)
+     - goral_chip
+     - routed repair, GDS with seal ring and fill, sign-off
+     - -2.017, sign-off
+     - -30.67
+     - pass in func mode, -0.302 fast in scan mode, sign-off
+     - 0 (global route)
+     - 0 router markers, deck figures in the record
+     - 597,999
