@@ -122,6 +122,17 @@ trans = row_shapes(layout.layer(26, 0))
 strips = fillers - metal1.sized(int(round(0.6 / dbu))) - trans.sized(int(round(1.0 / dbu)))
 half = int(round(0.5 / dbu))
 strips = (strips & inside).sized(-half).sized(half)
+
+# Cut the strips into pieces at most 4.0 um long
+# The kit allows Metal1 fill at most 5 um wide, and sign-off read each long
+# strip as one wide shape (M1Fil.a2).
+cuts = db.Region()
+piece = int(round(4.0 / dbu))
+step = int(round(4.6 / dbu))
+box = strips.bbox()
+for x in range(box.left, box.right, step):
+    cuts.insert(db.Box(x, box.bottom, x + piece, box.top))
+strips = (strips & cuts).sized(-half).sized(half)
 top.shapes(layout.layer(8, 22)).insert(strips)
 print(f"Metal1 strips over filler cells: {strips.area() * dbu * dbu / 1e6:.3f} mm2", flush=True)
 
