@@ -74,7 +74,9 @@ global routing read -1.022 ns, and the routed chip before its repair
 repair_timing on the extracted chip time every new net from a wire-load
 model (EST-0027), so a size-1 repeater (wire10452) was put on a 0.46 pF
 net and reached a 2.9 ns slew. The fix that holds is in the RTL: a copy of
-the select registers for each slice (build/chipclose/rtl_request.txt).
+the select registers for each slice, loaded from the same next-state
+logic and kept apart in synthesis, so that each copy is placed at its
+slice.
 
 **Electrical.** Capacitance misses fell from 150 to 54 pins and slew
 misses from 5,350 (scan_en) to 146 pins at the slow corner. Fanout now
@@ -124,8 +126,14 @@ and 15.20% GatPoly once bands of GatPoly squares were added. The metal
 windows that missed 25% there were over goral_qe (Metal2 19.8 to 22.7%,
 Metal3 and Metal4 22.3 to 23.9%), over the lower SRAMs (Metal5 24.9%) and
 over logic rows (Metal1 19.7 to 24.9%). The Metal1 strips were added for
-the last of these. The density rules of this pass are in the sign-off
-figures below.
+the last of these. On this pass the kit's density deck read 37.14% Activ
+and 15.15% GatPoly, and Metal1 now passes in every window. Eight windows
+still miss 25%, three on Metal2, two each on Metal3 and Metal4 over
+goral_qe, and one on Metal5. The Metal1 strips themselves broke the kit's
+5 um fill width (6,465 M1Fil.a2 markers), because each run of filler
+cells gave one long strip. fill.py now cuts them into pieces of at most
+4 um (commit 641d727), which a local width and space check passes, but
+that GDS has not been through the deck.
 
 Routed repair
 -------------
@@ -284,3 +292,12 @@ Before and after
    * - routing/rules
      - pass
      - 6 Min_Area and 2 Short markers on the trunk
+   * - drc density (AFil.g, GFil.g, M1Fil.h)
+     - AFil.g, 6 M1Fil.h windows
+     - pass
+   * - drc M2Fil.h to M5Fil.h
+     - 9 windows
+     - 8 windows
+   * - drc M1Fil.a2
+     - pass
+     - 6,465 markers
