@@ -129,7 +129,7 @@ over logic rows (Metal1 19.7 to 24.9%). The Metal1 strips were added for
 the last of these. On this pass the kit's density deck read 37.14% Activ
 and 15.15% GatPoly, and Metal1 now passes in every window. Eight windows
 still miss 25%, three on Metal2, two each on Metal3 and Metal4 over
-goral_qe, and one on Metal5. The Metal1 strips themselves broke the kit's
+goral_qe, and one on Metal5 over goral_qe as well. The Metal1 strips themselves broke the kit's
 5 um fill width (6,465 M1Fil.a2 markers), because each run of filler
 cells gave one long strip. fill.py now cuts them into pieces of at most
 4 um (commit 641d727), which a local width and space check passes, but
@@ -291,7 +291,7 @@ Before and after
      - pass
    * - routing/rules
      - pass
-     - 6 Min_Area and 2 Short markers on the trunk
+     - 6 Min_Area and 2 Short markers on the trunk (M3.d and M4.d in the deck)
    * - drc density (AFil.g, GFil.g, M1Fil.h)
      - AFil.g, 6 M1Fil.h windows
      - pass
