@@ -433,8 +433,43 @@ QE_NETLIST, CHIP_SPEF_DIR, QE_SPEF_DIR, CHIP_REPORT and PARASITICS
 Results
 -------
 
-No level has a final database yet, so the checks have run only on earlier
-stages, as the run record *Own sign-off checks, first run* describes: the
-chip's clock-tree database with parasitics estimated from placement, and
-goral_qe's current RTL taken through its clock tree in a variant of its own.
-Those figures are estimates and decide nothing about sign-off.
+The checks last ran on the final databases of both base variants: goral_qe
+from routed run 5 and goral_chip from the close-out pass at the freeze
+commit (runs/goral_chip_close.rst), with the SPEF of each level's whole
+sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - flat timing
+     - fail
+     - func setup -2.161 ns at the slow corner (47 endpoints), scan hold
+       -0.216 ns slow and -0.330 ns fast; 174 port and pad nets without
+       parasitics
+   * - clock report
+     - fail
+     - insertion 3.817 ns slow and 1.869 ns fast, skew 2.070 ns slow and
+       1.124 ns fast
+   * - hold buffers
+     - pass
+     - 0.62% of goral_qe, 1.40% of goral_chip
+   * - latency
+     - fail
+     - 21 cycles at both corners (limit 24); the parasitics items fail on 86 port and pad nets
+   * - utilization
+     - fail
+     - 55.3% (52.2% at the floorplan)
+   * - four-state reset run
+     - pass
+     - 19 of 19 checks
+   * - gate-level runs
+     - pass
+     - 24 of 24 runs
+   * - scan shift
+     - pass
+     - 8 chains, 7,187 flops
+
+The misses stand in signoff/pending under the names of the checks.

@@ -10,57 +10,106 @@ admits or discards each cell against its pools, and schedules the egress.
 The core clock is 103.68 MHz, and each bus carries 3.70 million cells per
 second.
 
-![Placed goral_chip](runs/goral_chip_place_trial.png)
+![Routed goral_chip](runs/goral_chip_close.png)
 
-The picture shows goral_chip after placement (run m1 of
-runs/goral_chip_place_trial.rst): the seven line-slice SRAMs in two columns
-with their slices in the two channels, goral_qe in the north-east, and the
-96 pads.
+The picture shows the routed goral_chip of the close-out pass
+(runs/goral_chip_close.rst): the seven line-slice SRAMs, goral_qe in the
+north-east, and the 96 pads.
 
 ## Status
 
-The design is not signed off. goral_qe is routed to GDS with its two scan
-chains stitched, and its whole `signoff run` ends SIGNOFF OPEN: every check
-passes but the mutant check, which is listed as a fault of the check itself
-(below). goral_chip is routed to a GDS with no router or antenna marker
-(runs/goral_chip_route.rst); its seal ring and fill, its timing after
-routing and its whole sign-off run are open. Figures come from commit c98062f, or from the run that a
-row names (records in runs/).
+The design is not signed off. Both levels are routed to GDS, and the
+whole `signoff run` has reached its verdict at both levels, in both modes.
+
+- goral_qe ends SIGNOFF OPEN under signoff 1.6d: 28 checks pass, and the
+  mutant check is open on a fault of the check itself (below).
+- goral_chip (base variant, RTL of the freeze commit, flow of commit 41f7b69)
+  ends SIGNOFF FAIL. Its misses are the closure work that remains, each listed
+  in signoff/pending with its figure: setup -2.02 ns at the slow corner on the
+  egress word select into the line slices, scan-mode hold down to -0.30 ns,
+  three clock trunk nets left open by the routed repair, SRAM address slew,
+  load on long egress wires, one antenna, clock-pin slew at typical and the
+  out_clk port skew in scan mode, and the fill: 6,465 Metal1 fill shapes
+  wider than 5 um and Metal2 to Metal5 coverage under 25% in up to three
+  800 um windows over goral_qe. The fill script now cuts Metal1 fill into
+  pieces of at most 4 um (commit 641d727), which has not yet been through
+  the kit's deck. The run record is runs/goral_chip_close.rst.
+
+Figures come from goral_chip's close-out pass (flow of commit 41f7b69, RTL
+of the freeze commit c02f03a), goral_qe's routed run 5 and the project's
+checks at commit 2d223eb, or from the run that a row names (records in
+runs/).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| goral_qe sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, mutants open | runs/goral_qe_route.rst, run 5 | open on a tool fault |
-| Core clock, goral_qe, slow corner with 5% OCV | 9.645 ns | setup +0.515 ns, hold +0.099 ns (fast), sign-off parasitics | goral_qe sign-off, run 5 | met |
-| Core clock, goral_chip | 9.645 ns | setup +0.11 ns after placement, ideal clocks; not yet read after routing | runs/goral_chip_place_trial.rst (m1) | open |
-| Placed WNS, first trial bound | -0.48 ns | +0.46 ns (goral_qe), +0.11 ns (goral_chip) | placed trials | met |
-| Ingress rate | at least 3.70 cells/us | 3.7029 | bench figure, RTL | met in RTL |
-| Egress rate | at least 3.70 cells/us | 3.7029 | bench figure, RTL | met in RTL |
-| CBR latency | at most 24 cycles | 20 (RTL bench), bound of 21 at both corners by the latency script on the clock-tree databases | bench, runs/own_checks_first_run.rst | met in RTL; final layout open |
-| Cells, both levels | about 30,000 | 28,996 at LINE_ENTRIES 4, without ABC buffers | runs/goral_chip_place_trial.rst | LINE_ENTRIES set to 4 |
-| Utilization (both levels and ten SRAMs over the core) | 52% | 52.9% after placement, 55.0% after the clock tree | placed trial, own checks | to be reset with the final cell area |
-| Clock insertion, chip | at most 3.5 ns | 3.505 ns slow, 1.672 ns fast (designed tree, placement parasitics) | runs/goral_chip_route.rst | open, 5 ps over |
-| Clock skew, chip | at most 0.6 ns | 0.452 ns slow, 0.330 ns fast (flops, SRAMs with internal delay, goral_qe, out_clk pad; placement parasitics) | runs/goral_chip_route.rst | met before routing; routed figure open |
-| Clock skew inside goral_qe, SRAMs with internal delay | within the chip's window | 0.372 ns slow, 0.129 ns fast | runs/goral_qe_route.rst | met at the block |
-| Hold-buffer area | under 10% of cell area | 0.62% (goral_qe, routed), 1.24% (goral_chip, clock tree) | block report, own checks | met at goral_qe |
-| Static IR drop | 1.0% goral_qe, 2.0% goral_chip | 0.063% (goral_qe) | goral_qe sign-off | met at goral_qe; chip open |
-| DRC and LVS | no marker | goral_qe: 0 DRC, LVS pass; goral_chip: 0 router markers, decks not run | goral_qe sign-off, chip route record | met at goral_qe; chip open |
-| Scan | eight chains | stitched: 853 or 854 flops in chains 0-5, 1,034 and 1,033 in chains 6 and 7; shift simulation passes on both placed levels | runs/scan_stitch_place.rst | met before routing |
-| Pool accounting | one cycle | decision and counter update in one register stage | doc/plan_engine.rst | by design |
-| Coverage | 90% lines and branches | 98.2% lines, 97.4% branches | goral_qe sign-off | met |
-| Mutants, goral_chip | 26 of 30 and 14 of 20 | 25 of 30 and 18 of 20 | signoff mutants check | open, listed in signoff/pending |
+| goral_qe sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, mutants open | goral_qe sign-off, signoff 1.6d, routed run 5 | open on a tool fault |
+| goral_chip sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks passed; failed crossings (fixed since, below), routing, antenna, drc, lvs, parasitics, slack, clocks, electrical and record; open gatesim, power and ir (tool faults) and levels | runs/goral_chip_close.rst | open |
+| Core clock, goral_qe, slow corner with 5% OCV | 9.645 ns | setup +0.515 ns, hold +0.099 ns (fast), sign-off parasitics | goral_qe sign-off | met |
+| Core clock, goral_chip | 9.645 ns | setup -2.017 ns (43 endpoints, slow), hold in func met at every corner; scan hold -0.302 ns (fast) | goral_chip sign-off | open |
+| Flat timing, both levels, both modes | 9.645 ns | func setup -2.161 ns (slow), scan hold -0.330 ns (fast); 174 port and pad nets without parasitics | own flat timing | open |
+| Ingress and egress rate | at least 3.70 cells/us | 3.7029 and 3.7029 | bench figures, RTL | met in RTL |
+| CBR latency | at most 24 cycles | 20 (RTL bench); at most 21 cycles at both corners on the routed chip | bench, own latency script | met; the script's parasitics items fail on 86 port and pad nets |
+| Cells, both levels | about 30,000 | 29,166 at LINE_ENTRIES 4 without ABC buffers (31,381 with them) | synthesis at the freeze commit | met |
+| Utilization (both levels and ten SRAMs over the core) | 52% | 52.2% at the floorplan, 53.2% placed, 55.3% routed | own utilization script | set at 52%; routed figure over the script's band of 49-55% |
+| Clock insertion, chip | at most 3.5 ns | 3.817 ns slow, 1.869 ns fast | own clock report, sign-off parasitics | open |
+| Clock skew, chip | at most 0.6 ns | 2.070 ns slow, 1.124 ns fast (out_clk register to the latest line-slice word registers) | own clock report | open |
+| Hold-buffer area | under 10% of cell area | 0.62% goral_qe, 1.40% goral_chip | own hold-buffer script | met |
+| Static IR drop | 1.0% goral_qe, 2.0% goral_chip | 0.063% (goral_qe, sign-off); goral_chip 1.02% VDD and 0.82% VSS by the flow's report on the routed chip, default activity (0.134 W) | sign-off; flow report | met at goral_qe; chip on a tool fault |
+| DRC and LVS | no marker | goral_qe: 0 DRC, LVS pass; goral_chip: 6,465 Metal1 fill-width markers, 10 density windows on Metal2 to Metal5, 6 minimum-area markers on the clock trunk, LVS 3 opens (clock trunk) | sign-off | open at the chip |
+| Gate-level runs | every run passes | 24 of 24 on both levels' synthesized and final netlists (own runs, 50 ps clock to output); signoff's zero-delay runs fail on a race of the check | runs/goral_chip_gatesim.rst | met by the stand-in |
+| Scan | eight chains | 853 or 854 flops in chains 0-5, 1,034 and 1,033 in chains 6 and 7; the shift simulation passes on both final databases | own scan shift simulation | met |
+| Four-state reset run | no control output unknown after reset | 19 of 19 checks pass | own four-state run | met |
+| Coverage | 90% lines and branches | 98.9% lines, 98.2% branches | sign-off coverage, in CI | met |
+| Mutants, goral_chip | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | sign-off mutants, in CI | met |
 
 The project's own checks (`make own-checks`: flat timing, the clock report
 per sink group, hold-buffer area, latency at both corners, utilization, the
-four-state Icarus run) and the scan shift simulation are in scripts/; each
-is seen to fail on a bad input in tests/cases/. They have not yet run on a
-routed chip.
+four-state Icarus run, the gate-level runs and the scan shift simulation) are
+in scripts/, and each is seen to fail on a bad input in tests/cases/. On the
+final databases of both levels the hold-buffer, four-state, gate-level and
+scan shift checks pass, and flat timing, the clock report, latency and
+utilization fail with the figures above. `make signoff`, which rebuilds both
+levels from a clean checkout, was not run end to end: each level was built
+by its flow targets from the commits named above.
 
-Fault of the sign-off command: goral_qe's mutant check fails before it
-draws, because its instrumented netlist with no mutant on fails the
-test=reset_soft run, while the check's own netlist of the same RTL, written
-back by Yosys, passes that run with the same models. The row stands in
-signoff/pending with a reason that starts with "tool:", and goral_chip's
-mutant check, whose draw covers the engine's modules, stands in for it.
+Faults of the sign-off command, each with its stand-in:
+
+- goral_qe's mutant check fails before it draws, because its instrumented
+  netlist with no mutant on fails the test=reset_soft run, while the check's
+  own netlist of the same RTL, written back by Yosys, passes that run with
+  the same models. It is no clock-ordering effect: it fails the same way with
+  the line slices' gated registers written as enabled registers and with the
+  SRAM model clocked directly. goral_chip's mutant check, whose draw covers
+  the engine's modules, stands in.
+- goral_chip's gate-level check simulates the flat netlist with no delay, and
+  Verilator then updates the line slices' gated clocks after the clk_core
+  registers have moved, so every run fails. The same netlist passes with each
+  clock gate written as a register enable. The project's gate-level runs
+  stand in. The power and IR checks take their activity from that run and
+  fail with it; the flow's own power and drop reports stand in.
+
+The chip's whole run also failed its crossing check on result_error, a
+register that is a constant 0 since the freeze commit and that synthesis
+removes. The configuration no longer names it (commit a44b7a4), and
+`signoff run --only crossings` passes 7 of 7 on the same netlist.
+
+## RTL freeze
+
+The RTL is frozen at commit c02f03a, with LINE_ENTRIES = 4. Later RTL changes
+need a reason from a report, a review or a failing test.
+
+| Level | Standard cells after synthesis | Of them ABC buffers |
+|---|---|---|
+| goral_chip (without pads, SRAMs and goral_qe) | 16,931 | 1,038 |
+| goral_qe | 14,450 | 1,177 |
+| Both | 31,381 | 2,215 |
+
+At the floorplan, with scan flops in and ABC's buffers removed, both levels
+hold 694,035 um2 of standard cells, and the ten SRAMs 2,284,423 um2. 52%
+utilization gives a square core of 2,393 um (5.73 mm2). The floorplan's core
+of 2,389.7 um (5.71 mm2, 52.2%) is within 4 um of it, and the die is
+3,100 x 3,100 um. The clock tree, repair and hold buffers take the routed
+chip to 55.3%.
 
 ## Using the repository
 
@@ -75,12 +124,13 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's tests, the unit tests of goral_qe, the control
-ring and the chip, `signoff run --only lock,design,bench,mutants` on
-goral_chip and `--only lock,design` on goral_qe, the goral_qe flow through
+ring and the chip, `signoff run --only lock,design,bench,coverage,mutants`
+on goral_chip and `--only lock,design` on goral_qe, the goral_qe flow through
 global placement with its gates (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies), the floorplan and scan
 check with its bad-input cases, goral_chip's synthesis, and `signoff run
---early` on both levels. It takes about 20 minutes.
+--early` on both levels. It took 6 to 12 minutes on this machine,
+depending on its load.
 
 Flow targets, each saving a database per stage under build/flow:
 
