@@ -19,6 +19,9 @@ module egress #(
   output logic                    select_valid,
   output logic [ENTRY_BITS-1:0]   select_entry,
   output logic [3:0]              select_word,
+  output logic                    next_select_valid,
+  output logic [ENTRY_BITS-1:0]   next_select_entry,
+  output logic [3:0]              next_select_word,
   input  logic [6:0][31:0]        slice_word,
 
   // scan chain ends
@@ -137,6 +140,26 @@ module egress #(
     end
   end
 
+  // select the next word
+  // The line slices keep their own copy of the select, so they take the
+  // next state as well.
+  always_comb begin
+    next_select_valid = 1'b0;
+    next_select_entry = select_entry;
+    next_select_word = select_word;
+    if (!out_phase) begin
+      if (sending) begin
+        next_select_valid = 1'b1;
+        next_select_entry = send_entry;
+        next_select_word = next_word;
+      end else if (pick_found) begin
+        next_select_valid = 1'b1;
+        next_select_entry = pick_index;
+        next_select_word = 4'd0;
+      end
+    end
+  end
+
   // fill, send and free the entries
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -165,12 +188,11 @@ module egress #(
         end
       end
 
-      select_valid <= 1'b0;
+      select_valid <= next_select_valid;
+      select_entry <= next_select_entry;
+      select_word <= next_select_word;
       if (!out_phase) begin
         if (sending) begin
-          select_valid <= 1'b1;
-          select_entry <= send_entry;
-          select_word <= next_word;
           if (next_word == LAST_WORD) begin
             sending <= 1'b0;
             entry_busy[send_entry] <= 1'b0;
@@ -179,9 +201,6 @@ module egress #(
             next_word <= next_word + 4'd1;
           end
         end else if (pick_found) begin
-          select_valid <= 1'b1;
-          select_entry <= pick_index;
-          select_word <= 4'd0;
           sending <= 1'b1;
           send_entry <= pick_index;
           next_word <= 4'd1;

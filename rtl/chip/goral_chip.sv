@@ -116,6 +116,9 @@ module goral_chip #(
   logic                    select_valid;
   logic [ENTRY_BITS-1:0]   select_entry;
   logic [3:0]              select_word;
+  logic                    next_select_valid;
+  logic [ENTRY_BITS-1:0]   next_select_entry;
+  logic [3:0]              next_select_word;
   logic [6:0][31:0]        slice_word;
   logic [7:0]              scan_chain_out;
 
@@ -442,9 +445,9 @@ module goral_chip #(
       .write_entry    (write_entry),
       .write_from_bus (write_from_bus),
       .fill_entry     (fill_entry),
-      .select_valid   (select_valid),
-      .select_entry   (select_entry),
-      .select_word    (select_word),
+      .next_select_valid (next_select_valid),
+      .next_select_entry (next_select_entry),
+      .next_select_word  (next_select_word),
       .slice_word     (slice_word[slice])
     );
   end
@@ -463,6 +466,9 @@ module goral_chip #(
     .select_valid   (select_valid),
     .select_entry   (select_entry),
     .select_word    (select_word),
+    .next_select_valid (next_select_valid),
+    .next_select_entry (next_select_entry),
+    .next_select_word  (next_select_word),
     .slice_word     (slice_word),
     .scan_chain_out (scan_chain_out),
     .out_clk        (out_clk_pad),

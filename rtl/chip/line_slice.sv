@@ -23,9 +23,9 @@ module line_slice #(
 
   // egress entry load and word select
   input  logic [LINE_ENTRIES-1:0] fill_entry,
-  input  logic                    select_valid,
-  input  logic [ENTRY_BITS-1:0]   select_entry,
-  input  logic [3:0]              select_word,
+  input  logic                    next_select_valid,
+  input  logic [ENTRY_BITS-1:0]   next_select_entry,
+  input  logic [3:0]              next_select_word,
   output logic [31:0]             slice_word
 );
 
@@ -36,6 +36,7 @@ module line_slice #(
   logic [63:0]                write_line;
   logic [63:0]                write_data;
   logic [63:0]                read_data;
+  logic [2*LINE_ENTRIES-1:0]  word_select;
 
   // ingress entries, one clock gate per word
   for (genvar entry = 0; entry < LINE_ENTRIES; entry++) begin : g_ingress
@@ -103,12 +104,23 @@ module line_slice #(
     assign egress_lines[64*entry +: 64] = line_q;
   end
 
+  // hold this slice's word select, one bit a word
+  // The egress select register sits far from most slices, so each slice
+  // registers its own decoded copy of the select from its next state.
+  always_ff @(posedge clk_core) begin
+    for (int word = 0; word < 2*LINE_ENTRIES; word++) begin
+      word_select[word] <= next_select_valid && next_select_word[3:1] == SLICE_ID &&
+        {next_select_entry, next_select_word[0]} == (ENTRY_BITS+1)'(word);
+    end
+  end
+
   // select this slice's word for the egress
   always_ff @(posedge clk_core) begin
-    if (select_valid && select_word[3:1] == SLICE_ID) begin
-      slice_word <= egress_lines[64*select_entry+32*select_word[0] +: 32];
-    end else begin
-      slice_word <= 32'd0;
+    slice_word <= 32'd0;
+    for (int word = 0; word < 2*LINE_ENTRIES; word++) begin
+      if (word_select[word]) begin
+        slice_word <= egress_lines[32*word +: 32];
+      end
     end
   end
 
