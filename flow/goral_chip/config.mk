@@ -126,16 +126,20 @@ export POST_CTS_TCL = $(CHIP_FLOW_DIR)/balance.tcl
 export EGRESS_HOLD_MARGIN = 0.40
 # Hold and removal margin (ns) of the scan-mode input paths at both corners
 export SCAN_HOLD_MARGIN = 0.15
+# Hold margin (ns) of the scan-mode chain links at both corners
+# The routed chip missed them by up to 0.3 ns after a repair with the
+# functional constraints alone, as the routed clock arrivals moved.
+export SCAN_SHIFT_HOLD_MARGIN = 0.30
 
 # Routing
 export FASTROUTE_TCL = $(CHIP_LIB_DIR)/routing.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW_DIR)/route.tcl
-# Repair after the routed extraction instead of on the global route
-# With slew and load repaired 30% inside their limits, each repair at
-# global route rerouted a congested region again and had covered half the
-# nets after 10 minutes. eco.tcl repairs the routed chip on sign-off's
-# extraction.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair on the global route as well as after the routed extraction
+# Nets across the SRAM rows detour round them, so a repair on placement
+# estimates left 226 slew and 150 load misses and -0.67 ns of hold for the
+# routed repair, whose new repeaters were then timed from placement again.
+# eco.tcl repairs what the global route leaves, on sign-off's extraction.
+export SKIP_INCREMENTAL_REPAIR = 0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export OR_SEED = 7

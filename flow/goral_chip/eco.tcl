@@ -60,6 +60,18 @@ foreach net [$block getNets] {
   dict set pins [$net getName] [net_pins $net]
 }
 
+# Keep the clock network as routed
+# A rerouted trunk net with its non-default rule was left open and short
+# at the clk_core pad, so no clock net is repaired or routed again.
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    set_dont_touch [get_nets [$net getName]]
+    incr clock_nets
+  }
+}
+puts "ECO: $clock_nets clock nets kept"
+
 # Repair on the extracted wires
 # Changed nets are estimated from placement until they are routed again.
 # Buffers are not removed, since a merged net would keep its old wire.
@@ -107,6 +119,7 @@ foreach net [$block getNets] {
   }
 }
 dict for {name net} $dropped {
+  if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

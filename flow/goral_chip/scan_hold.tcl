@@ -80,6 +80,11 @@ foreach port [get_ports -quiet [all_inputs -no_clocks]] {
 }
 puts "Scan hold: $total delay cells"
 
+# Repair shift hold between the clock domains
+# Scan mode clocks the in_clk and ring_clk flops from clk_core, so chain
+# links between those domains and the core are timed for hold only here.
+repair_timing -hold -hold_margin $::env(SCAN_SHIFT_HOLD_MARGIN) -verbose
+
 # Legalize the delay cells
 global_connect
 detailed_placement
