@@ -80,9 +80,57 @@ foreach port [get_ports -quiet [all_inputs -no_clocks]] {
 }
 puts "Scan hold: $total delay cells"
 
+# Return the registers behind a clock mux
+proc mux_registers {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 51 "No clock mux $name."
+  }
+  set nets [list [[$inst findITerm X] getNet]]
+  set seen [dict create]
+  set registers {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[regexp {^sg13g2_(sdf|df|dll|dlh)} [[$load getMaster] getName]]} {
+        lappend registers [$load getName]
+        continue
+      }
+      foreach output [$load getITerms] {
+        set next [$output getNet]
+        if {![$output isOutputSignal] || $next eq "NULL" || [dict exists $seen [$next getName]]} continue
+        dict set seen [$next getName] 1
+        lappend nets $next
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
 # Repair shift hold between the clock domains
-# Scan mode clocks the in_clk and ring_clk flops from clk_core, so chain
-# links between those domains and the core are timed for hold only here.
+# Scan mode clocks the in_clk and ring_clk flops from clk_core, so links
+# between those domains and the core are timed for hold only here. Links
+# inside a domain are repaired with the functional constraints, so their
+# hold is left out of this pass.
+set in_registers [mux_registers u_clock_reset/u_in_clk_mux/u_cell]
+set ring_registers [mux_registers u_clock_reset/u_ring_clk_mux/u_cell]
+set other [dict create]
+foreach name [concat $in_registers $ring_registers] {
+  dict set other $name 1
+}
+set core_registers {}
+foreach cell [all_registers] {
+  set name [get_full_name $cell]
+  if {![dict exists $other $name]} {
+    lappend core_registers $name
+  }
+}
+puts "Scan hold: [llength $in_registers] in_clk, [llength $ring_registers] ring_clk and [llength $core_registers] core registers"
+foreach group [list $in_registers $ring_registers $core_registers] {
+  set_false_path -hold -from [get_cells $group] -to [get_cells $group]
+}
 repair_timing -hold -hold_margin $::env(SCAN_SHIFT_HOLD_MARGIN) -verbose
 
 # Legalize the delay cells
