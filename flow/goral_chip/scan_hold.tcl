@@ -114,22 +114,22 @@ proc mux_registers {name} {
 # between those domains and the core are timed for hold only here. Links
 # inside a domain are repaired with the functional constraints, so their
 # hold is left out of this pass.
-set in_registers [mux_registers u_clock_reset/u_in_clk_mux/u_cell]
-set ring_registers [mux_registers u_clock_reset/u_ring_clk_mux/u_cell]
-set other [dict create]
-foreach name [concat $in_registers $ring_registers] {
-  dict set other $name 1
+set domain [dict create]
+foreach name [mux_registers u_clock_reset/u_in_clk_mux/u_cell] {
+  dict set domain $name in_clk
 }
-set core_registers {}
+foreach name [mux_registers u_clock_reset/u_ring_clk_mux/u_cell] {
+  dict set domain $name ring_clk
+}
+set groups [dict create in_clk {} ring_clk {} clk_core {}]
 foreach cell [all_registers] {
-  set name [get_full_name $cell]
-  if {![dict exists $other $name]} {
-    lappend core_registers $name
-  }
+  set name [[sta::sta_to_db_inst $cell] getName]
+  set clock [expr {[dict exists $domain $name] ? [dict get $domain $name] : "clk_core"}]
+  dict lappend groups $clock $cell
 }
-puts "Scan hold: [llength $in_registers] in_clk, [llength $ring_registers] ring_clk and [llength $core_registers] core registers"
-foreach group [list $in_registers $ring_registers $core_registers] {
-  set_false_path -hold -from [get_cells $group] -to [get_cells $group]
+dict for {clock cells} $groups {
+  puts "Scan hold: [llength $cells] $clock registers"
+  set_false_path -hold -from $cells -to $cells
 }
 repair_timing -hold -hold_margin $::env(SCAN_SHIFT_HOLD_MARGIN) -verbose
 
