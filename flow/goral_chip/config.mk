@@ -140,6 +140,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW_DIR)/route.tcl
 # routed repair, whose new repeaters were then timed from placement again.
 # eco.tcl repairs what the global route leaves, on sign-off's extraction.
 export SKIP_INCREMENTAL_REPAIR = 0
+# Give the router up to 100 extra rounds against overflow
+# The 25 um channel between goral_qe and the north-west SRAM opens onto the
+# engine's control pins, and its mouth kept 43 overflows after the stock 30
+# rounds (it took 18 in the run before).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export OR_SEED = 7

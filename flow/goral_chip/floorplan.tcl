@@ -206,6 +206,14 @@ foreach {west east} [list $cb0 $cb1 $cb2 $cb3 $cb4 $cb5] {
 }
 odb::dbBlockage_create $block [$cb2 xMin] [$cb2 yMax] [$cb3 xMax] [$cb4 yMin]
 
+# Block the gap between CB6 and goral_qe
+# goral_qe's control pins face this 40 um gap, and with some 200 cells
+# placed in it the global route overflowed at its north end.
+set cb6 [[dict get $srams 6] getBBox]
+set engine [$qe getBBox]
+odb::dbBlockage_create $block [$cb6 xMax] [expr {max([$cb6 yMin], [$engine yMin])}] \
+  [$engine xMin] [expr {min([$cb6 yMax], [$engine yMax])}]
+
 # Create unit regions
 # A region box that reaches into a macro or its halo is cut back to the halo
 # edge that keeps the most of the box, because the legalizer places region
