@@ -272,6 +272,12 @@ that loads at that edge counts as loaded. A cell of class 0 therefore waits
 only for the cell on the bus, and cells of classes 1 to 3 leave in dequeue
 order. The entry is freed at the edge that selects its word 13.
 
+Each line slice decodes the egress's next select into a word_select
+register of its own, which is set only for the words that the slice holds.
+The slices lie up to 1.8 mm from the egress, so the long wires end at those
+registers, and the select fan-out into each slice's word multiplexer stays
+inside the slice.
+
 .. list-table:: Egress word pipeline
    :header-rows: 1
 
@@ -280,8 +286,9 @@ order. The entry is freed at the edge that selects its word 13.
      - Unit
      - Loaded at the edge where
    * - Select
-     - select_valid, select_entry, select_word
-     - egress
+     - select_valid, select_entry, select_word in the egress, and
+       word_select (one bit for each entry and word) in each line slice
+     - egress, line_slice
      - out_clk falls
    * - Slice word
      - slice_word
