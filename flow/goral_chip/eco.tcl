@@ -4,9 +4,12 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+# The scan pass repairs only scan-mode hold, on the database of the
+# functional pass.
+set mode $::env(ECO_MODE)
+read_db $::env(RESULTS_DIR)/[expr {$mode eq "scan" ? "6_1_fill" : "6_final"}].odb
 set ::clock_tree_built 1
-read_sdc $::env(CHIP_SDC_FILE)
+read_sdc [expr {$mode eq "scan" ? "$::env(CHIP_ROOT)/constraints/goral_chip_scan.sdc" : $::env(CHIP_SDC_FILE)}]
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 
@@ -14,7 +17,11 @@ source $::env(LAYER_PARASITICS_FILE)
 # With both corners in this session, out_clk takes the latency of one
 # corner against data of the other. Its output paths are checked a corner
 # a session in the final report.
-set_false_path -to [get_clocks out_clk]
+if {$mode eq "func"} {
+  set_false_path -to [get_clocks out_clk]
+} else {
+  chip_scan_domain_holds
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -78,8 +85,10 @@ puts "ECO: $clock_nets clock nets kept"
 set ::env(SKIP_BUFFER_REMOVAL) 1
 remove_fillers
 global_route -start_incremental
-repair_design_helper
-repair_timing_helper -setup
+if {$mode eq "func"} {
+  repair_design_helper
+  repair_timing_helper -setup
+}
 repair_timing_helper -hold
 
 # Legalize only the new and resized cells
@@ -126,6 +135,22 @@ dict for {name net} $dropped {
   }
 }
 puts "ECO: wires of [dict size $dropped] nets dropped"
+
+# Route the clock trunk again without its non-default rule
+# The router left the double-width trunk open at four buffer pins on
+# Metal1, with minimum-area markers on Metal3 and Metal4 and a short at the
+# clk_core pad.
+if {$mode eq "func"} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    $net setNonDefaultRule NULL
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "ECO: [$net getName] routed again without its non-default rule"
+  }
+}
 global_route -end_incremental
 
 # Route the changed nets

@@ -45,12 +45,14 @@ chip-finish: chip-route
 	$(MAKE) --no-print-directory chip-eco
 	$(MAKE) --no-print-directory chip-gds
 
-# Repair the routed database and write it as the fill stage again, so that
-# the flow's final report and GDS are taken from the repaired chip
+# Repair the routed database in the functional and then the scan mode, and
+# write it as the fill stage again, so that the flow's final report and GDS
+# are taken from the repaired chip
 chip-eco: $(CHIP_ECO_DONE)
 $(CHIP_ECO_DONE):
 	$(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/extract.tcl RUN_LOG_NAME_STEM=goral_extract
-	$(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/eco.tcl RUN_LOG_NAME_STEM=goral_eco
+	$(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/eco.tcl RUN_LOG_NAME_STEM=goral_eco ECO_MODE=func
+	$(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/eco.tcl RUN_LOG_NAME_STEM=goral_eco_scan ECO_MODE=scan
 	$(CHIP_ORFS) FLOW_VARIANT=$(CHIP_VARIANT) do-6_report do-gds
 	touch $@
 

@@ -80,57 +80,12 @@ foreach port [get_ports -quiet [all_inputs -no_clocks]] {
 }
 puts "Scan hold: $total delay cells"
 
-# Return the registers behind a clock mux
-proc mux_registers {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 51 "No clock mux $name."
-  }
-  set nets [list [[$inst findITerm X] getNet]]
-  set seen [dict create]
-  set registers {}
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {[regexp {^sg13g2_(sdf|df|dll|dlh)} [[$load getMaster] getName]]} {
-        lappend registers [$load getName]
-        continue
-      }
-      foreach output [$load getITerms] {
-        set next [$output getNet]
-        if {![$output isOutputSignal] || $next eq "NULL" || [dict exists $seen [$next getName]]} continue
-        dict set seen [$next getName] 1
-        lappend nets $next
-      }
-    }
-  }
-  return [lsort -unique $registers]
-}
-
 # Repair shift hold between the clock domains
 # Scan mode clocks the in_clk and ring_clk flops from clk_core, so links
 # between those domains and the core are timed for hold only here. Links
 # inside a domain are repaired with the functional constraints, so their
 # hold is left out of this pass.
-set domain [dict create]
-foreach name [mux_registers u_clock_reset/u_in_clk_mux/u_cell] {
-  dict set domain $name in_clk
-}
-foreach name [mux_registers u_clock_reset/u_ring_clk_mux/u_cell] {
-  dict set domain $name ring_clk
-}
-set groups [dict create in_clk {} ring_clk {} clk_core {}]
-foreach cell [all_registers] {
-  set name [[sta::sta_to_db_inst $cell] getName]
-  set clock [expr {[dict exists $domain $name] ? [dict get $domain $name] : "clk_core"}]
-  dict lappend groups $clock $cell
-}
-dict for {clock cells} $groups {
-  puts "Scan hold: [llength $cells] $clock registers"
-  set_false_path -hold -from $cells -to $cells
-}
+chip_scan_domain_holds
 repair_timing -hold -hold_margin $::env(SCAN_SHIFT_HOLD_MARGIN) -verbose
 
 # Legalize the delay cells
