@@ -1,11 +1,11 @@
-"""goral_chip seal ring and front-end fill"""
+"""goral_chip seal ring and fill"""
 
 import argparse
 import time
 
 import klayout.db as db
 
-parser = argparse.ArgumentParser(description="Add the seal ring and Activ and GatPoly fill to the top cell of a GDS.")
+parser = argparse.ArgumentParser(description="Add the seal ring and the Activ, GatPoly and metal fill to the top cell of a GDS.")
 parser.add_argument("--gds", required=True)
 parser.add_argument("--sealring", required=True)
 parser.add_argument("--out", required=True)
@@ -135,6 +135,129 @@ for x in range(box.left, box.right, step):
 strips = (strips & cuts).sized(-half).sized(half)
 top.shapes(layout.layer(8, 22)).insert(strips)
 print(f"Metal1 strips over filler cells: {strips.area() * dbu * dbu / 1e6:.3f} mm2", flush=True)
+
+# Fill Metal2 to Metal5 up to a tile density
+# The kit's metal fill puts its squares on a fixed grid and misses most of
+# the gaps between wires, which left eight 800 um windows over goral_qe
+# below the kit's 25%. Pieces cut from those gaps on a 5 um grid bring the
+# core part of each 100 um tile to 30% and no further, to stay well inside
+# the kit's 60% global maximum.
+METALS = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+TARGET = 0.30
+TILE = 100.0
+KEEP = 0.6
+PITCH = 5.0
+GAP = 0.6
+
+
+# Find the macro outlines, goral_qe's too
+def macro_outlines(cell, transform, found):
+    for instance in cell.each_inst():
+        child = layout.cell(instance.cell_index)
+        if child.name.startswith("RM_IHPSG13_"):
+            found.insert(instance.bbox().transformed(transform))
+        elif child.name == "goral_qe":
+            macro_outlines(child, transform * instance.cplx_trans, found)
+
+
+macros = db.Region()
+macro_outlines(top, db.ICplxTrans(), macros)
+pads = db.Region()
+for instance in top.each_inst():
+    if layout.cell(instance.cell_index).name.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad")):
+        pads.insert(instance.bbox())
+core = inside - (macros + pads).sized(int(round(1.0 / dbu)))
+print(f"Core area for metal fill: {core.area() * dbu * dbu / 1e6:.3f} mm2 beside {macros.count()} macros",
+      flush=True)
+
+# Lay out the cut grid
+# The grid starts at the die corner, as the tiles do, so that no grid cell
+# and no piece is split at a tile border.
+grid = db.Region()
+step = int(round(PITCH / dbu))
+side = int(round((PITCH - GAP) / dbu))
+for x in range(die.left, die.right, step):
+    for y in range(die.bottom, die.top, step):
+        grid.insert(db.Box(x, y, x + side, y + side))
+
+
+# Collect the wires of one layer in the core
+# Macros and pads are left out, since their outlines block the fill anyway
+# and reading their insides is slow.
+def core_shapes(layer):
+    shapes = top.begin_shapes_rec(layer)
+    for name in ("RM_IHPSG13_*", "sg13g2_IOPad*", "sg13g2_Filler*", "sg13g2_Corner", "bondpad*"):
+        shapes.unselect_cells(name)
+    return shapes
+
+
+# Keep each tile's result
+# The processor owns every region it hands over, so a copy is kept.
+class TileResults(db.TileOutputReceiver):
+    def __init__(self, store):
+        self.store = store
+
+    def put(self, ix, iy, tile, value, unit, clip):
+        self.store[(ix, iy)] = value.dup() if isinstance(value, db.Region) else value
+
+
+# Cut the free area of one layer into pieces, tile by tile
+# Pieces keep 0.6 um from every wire, pin and earlier fill, as the Metal1
+# strips do, and at least 1.0 um wide. Opening a piece can leave two parts
+# closer than the kit's 0.42 um fill space, so such pieces are dropped.
+def tile_pieces(number):
+    processor = db.TilingProcessor()
+    processor.dbu = dbu
+    processor.threads = 4
+    processor.frame = die.to_dtype(dbu)
+    processor.tile_origin(die.left * dbu, die.bottom * dbu)
+    processor.tile_size(TILE, TILE)
+    processor.tile_border(KEEP + 0.1, KEEP + 0.1)
+    for datatype, name in ((0, "wires"), (2, "pins"), (22, "fill"), (23, "nofill")):
+        processor.input(name, core_shapes(layout.layer(number, datatype)))
+    processor.input("core", core)
+    processor.input("grid", grid)
+    processor.var("keep", int(round(KEEP / dbu)))
+    processor.var("half", int(round(0.5 / dbu)))
+    processor.var("space", int(round(0.42 / dbu)))
+    processor.var("width", int(round(1.0 / dbu)))
+    pieces, areas = {}, {}
+    processor.output("pieces_out", TileResults(pieces))
+    processor.output("areas_out", TileResults(areas))
+    processor.queue("""
+        var tile = _tile & _frame;
+        var metal = wires + pins + fill;
+        var cut = ((core & grid & tile) - metal.sized(keep) - nofill).sized(-half).sized(half);
+        var narrow = cut.space_check(space).polygons(1) + cut.width_check(width).polygons(1);
+        _output(pieces_out, cut - cut.interacting(narrow));
+        _output(areas_out, [(metal.merged & core & tile).area, (core & tile).area]);
+    """)
+    processor.execute(f"Metal fill on layer {number}")
+    return pieces, areas
+
+
+# Pick pieces evenly until the core part of each tile reaches the target
+for metal, number in METALS.items():
+    pieces, areas = tile_pieces(number)
+    chosen = db.Region()
+    short = 0
+    for key, cut in pieces.items():
+        wire_area, core_area = areas[key]
+        need = TARGET * core_area - wire_area
+        offered = cut.area()
+        if need <= 0 or offered == 0:
+            continue
+        share = min(1.0, need / offered)
+        short += need > offered
+        taken = placed = 0.0
+        for polygon in sorted(cut.each(), key=lambda p: (p.bbox().bottom, p.bbox().left)):
+            taken += polygon.area() * share
+            if placed + polygon.area() / 2 <= taken:
+                chosen.insert(polygon)
+                placed += polygon.area()
+    top.shapes(layout.layer(number, 22)).insert(chosen)
+    print(f"{metal} pieces: {chosen.count()}, {chosen.area() * dbu * dbu / 1e6:.3f} mm2, "
+          f"{short} tiles short of {TARGET:.0%}", flush=True)
 
 layout.write(args.out)
 print(f"Wrote {args.out} in {time.time() - start:.0f} s", flush=True)

@@ -58,8 +58,9 @@ $(CHIP_ECO_DONE):
 
 # Add the seal ring and fill to the GDS alone
 # The kit's sealring.py draws the ring, fill.py copies it into the top cell
-# and fills Activ and GatPoly in tiles, and the kit's filler.py fills the
-# metals. The kit's own Activ fill takes too long on a die of this size.
+# and fills Activ, GatPoly and Metal1 to Metal5, and the kit's filler.py adds
+# its metal squares where room is left and fills the top metals. The kit's
+# own Activ fill takes too long on a die of this size.
 CHIP_GDS_DIR = $(CHIP_RESULTS)/$(CHIP_VARIANT)
 CHIP_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 CHIP_KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
