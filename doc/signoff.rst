@@ -433,10 +433,9 @@ QE_NETLIST, CHIP_SPEF_DIR, QE_SPEF_DIR, CHIP_REPORT and PARASITICS
 Results
 -------
 
-The checks last ran on the final databases of both base variants: goral_qe
-from routed run 5 and goral_chip from the close-out pass at the freeze
-commit (runs/goral_chip_close.rst), with the SPEF of each level's whole
-sign-off run.
+The checks last ran on the final databases of goral_qe's routed run 5 and
+goral_chip's repair pass (variant eco2, runs/goral_chip_repair.rst), with
+the SPEF of each level's whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -446,22 +445,23 @@ sign-off run.
      - Figures
    * - flat timing
      - fail
-     - func setup -2.161 ns at the slow corner (47 endpoints), scan hold
-       -0.216 ns slow and -0.330 ns fast; 174 port and pad nets without
+     - func setup and hold met at both corners, scan hold -0.120 ns at the
+       fast corner (32 endpoints); 131 port and pad nets without
        parasitics
    * - clock report
      - fail
-     - insertion 3.817 ns slow and 1.869 ns fast, skew 2.070 ns slow and
-       1.124 ns fast
+     - insertion 3.748 ns slow and 1.846 ns fast, skew 1.841 ns slow and
+       1.018 ns fast
    * - hold buffers
      - pass
-     - 0.62% of goral_qe, 1.40% of goral_chip
+     - 0.62% of goral_qe, 2.14% of goral_chip
    * - latency
      - fail
-     - 21 cycles at both corners (limit 24); the parasitics items fail on 86 port and pad nets
+     - at most 22 cycles slow and 21 fast (limit 24); the parasitics items
+       fail on 80 port and pad nets
    * - utilization
      - fail
-     - 55.3% (52.2% at the floorplan)
+     - 55.4% (52.2% at the floorplan)
    * - four-state reset run
      - pass
      - 19 of 19 checks
@@ -470,6 +470,6 @@ sign-off run.
      - 24 of 24 runs
    * - scan shift
      - pass
-     - 8 chains, 7,187 flops
+     - 8 chains, 7,243 flops
 
 The misses stand in signoff/pending under the names of the checks.

@@ -139,3 +139,33 @@ of each run is beside this table.
      - 0 (global route)
      - 0 router markers, deck figures in the record
      - 597,999
+   * - goral_chip_repair, first global route
+     - 0075cd2 (RTL), 11c58ab (flow)
+     - goral_chip
+     - global route, stopped
+     - -
+     - -
+     - -
+     - 43 after 60 rounds, at the gap between CB6 and goral_qe
+     - -
+     - -
+   * - goral_chip_repair, base
+     - 0075cd2 (RTL), 3b1ee05 (flow)
+     - goral_chip
+     - routed repair, GDS; sign-off stopped before drc and lvs
+     - 0.139, flow report; met at sign-off
+     - 0.000
+     - 0.055 fast in func mode, flow report; -0.711 slow in scan mode, sign-off
+     - 0 (global route)
+     - 0 router markers; 4 trunk nets open at sign-off
+     - 608,591
+   * - goral_chip_repair, eco2
+     - 0075cd2 (RTL), 59e753a (routed repair), ead9235 (fill)
+     - goral_chip
+     - second routed repair, GDS with seal ring and fill, sign-off
+     - 0.213, flow report; met at sign-off
+     - 0.000
+     - 0.081 fast in func mode, flow report; -0.086 fast in scan mode, sign-off
+     - 0 (global route)
+     - 0 router markers, 0 DRC markers at sign-off
+     - 608,965

@@ -10,11 +10,11 @@ admits or discards each cell against its pools, and schedules the egress.
 The core clock is 103.68 MHz, and each bus carries 3.70 million cells per
 second.
 
-![Routed goral_chip](runs/goral_chip_close.png)
+![Routed goral_chip](runs/goral_chip_repair.png)
 
-The picture shows the routed goral_chip of the close-out pass
-(runs/goral_chip_close.rst): the seven line-slice SRAMs, goral_qe in the
-north-east, and the 96 pads.
+The picture shows the routed goral_chip of the repair pass
+(runs/goral_chip_repair.rst): the seven line-slice SRAMs, goral_qe in the
+north-east, the blocked gap between them, and the 96 pads.
 
 ## Status
 
@@ -23,41 +23,45 @@ whole `signoff run` has reached its verdict at both levels, in both modes.
 
 - goral_qe ends SIGNOFF OPEN under signoff 1.6d: 28 checks pass, and the
   mutant check is open on a fault of the check itself (below).
-- goral_chip (base variant, RTL of the freeze commit, flow of commit 41f7b69)
-  ends SIGNOFF FAIL. Its misses are the closure work that remains, each listed
-  in signoff/pending with its figure: setup -2.02 ns at the slow corner on the
-  egress word select into the line slices, scan-mode hold down to -0.30 ns,
-  three clock trunk nets left open by the routed repair, SRAM address slew,
-  load on long egress wires, one antenna, clock-pin slew at typical and the
-  out_clk port skew in scan mode, and the fill: 6,465 Metal1 fill shapes
-  wider than 5 um and Metal2 to Metal5 coverage under 25% in up to three
-  800 um windows over goral_qe. The fill script now cuts Metal1 fill into
-  pieces of at most 4 um (commit 641d727), which has not yet been through
-  the kit's deck. The run record is runs/goral_chip_close.rst.
+- goral_chip (variant eco2 of the repair pass: RTL of commit 0075cd2, flow
+  of commit 3b1ee05, routed repair of commit 59e753a, fill of commit
+  ead9235) ends SIGNOFF FAIL, with 18 checks passed. Every item that
+  failed is either a pending row that this pass closed, which the checks
+  ask to remove (setup, scan port skew, antenna, the clock trunk opens and
+  markers, LVS, extraction, the fill and minimum-area DRC rules, the
+  record), or the levels check, because goral_qe's sign-off report is older
+  than the chip's RTL change. Setup, functional hold, routing, DRC, LVS,
+  extraction, antennas and crossings pass. What is left, each item listed
+  in signoff/pending with its figure: scan-mode hold at the fast corner
+  (-0.086 ns, 11 endpoints), 25 slew pins at the slow corner (the
+  test_mode pad net and a few long select and enable nets), clock-pin slew
+  at the typical corner on 119 registers beside goral_qe's control pins,
+  and the three checks open on faults of the sign-off
+  command (gate-level runs, power, IR). The run record is
+  runs/goral_chip_repair.rst.
 
-Figures come from goral_chip's close-out pass (flow of commit 41f7b69, RTL
-of the freeze commit c02f03a), goral_qe's routed run 5 and the project's
-checks at commit 2d223eb, or from the run that a row names (records in
-runs/).
+Figures come from goral_chip's repair pass (variant eco2, commits above),
+goral_qe's routed run 5 and the project's own checks on those databases,
+or from the run that a row names (records in runs/).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | goral_qe sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, mutants open | goral_qe sign-off, signoff 1.6d, routed run 5 | open on a tool fault |
-| goral_chip sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks passed; failed crossings (fixed since, below), routing, antenna, drc, lvs, parasitics, slack, clocks, electrical and record; open gatesim, power and ir (tool faults) and levels | runs/goral_chip_close.rst | open |
+| goral_chip sign-off | SIGNOFF PASS | SIGNOFF FAIL, 18 checks passed; failed only on closed pending rows and on levels (goral_qe's report predates the RTL change); open electrical, and gatesim, power and ir (tool faults) | runs/goral_chip_repair.rst | open |
 | Core clock, goral_qe, slow corner with 5% OCV | 9.645 ns | setup +0.515 ns, hold +0.099 ns (fast), sign-off parasitics | goral_qe sign-off | met |
-| Core clock, goral_chip | 9.645 ns | setup -2.017 ns (43 endpoints, slow), hold in func met at every corner; scan hold -0.302 ns (fast) | goral_chip sign-off | open |
-| Flat timing, both levels, both modes | 9.645 ns | func setup -2.161 ns (slow), scan hold -0.330 ns (fast); 174 port and pad nets without parasitics | own flat timing | open |
+| Core clock, goral_chip | 9.645 ns | setup met at every corner in both modes (+0.213 ns slow in the flow's routed report), func hold met at every corner; scan hold -0.086 ns (fast, 11 endpoints) | goral_chip sign-off | open in scan mode |
+| Flat timing, both levels, both modes | 9.645 ns | func setup and hold met at both corners; scan hold -0.120 ns (fast, 32 endpoints); 131 port and pad nets without parasitics | own flat timing | open |
 | Ingress and egress rate | at least 3.70 cells/us | 3.7029 and 3.7029 | bench figures, RTL | met in RTL |
-| CBR latency | at most 24 cycles | 20 (RTL bench); at most 21 cycles at both corners on the routed chip | bench, own latency script | met; the script's parasitics items fail on 86 port and pad nets |
-| Cells, both levels | about 30,000 | 29,166 at LINE_ENTRIES 4 without ABC buffers (31,381 with them) | synthesis at the freeze commit | met |
-| Utilization (both levels and ten SRAMs over the core) | 52% | 52.2% at the floorplan, 53.2% placed, 55.3% routed | own utilization script | set at 52%; routed figure over the script's band of 49-55% |
-| Clock insertion, chip | at most 3.5 ns | 3.817 ns slow, 1.869 ns fast | own clock report, sign-off parasitics | open |
-| Clock skew, chip | at most 0.6 ns | 2.070 ns slow, 1.124 ns fast (out_clk register to the latest line-slice word registers) | own clock report | open |
-| Hold-buffer area | under 10% of cell area | 0.62% goral_qe, 1.40% goral_chip | own hold-buffer script | met |
-| Static IR drop | 1.0% goral_qe, 2.0% goral_chip | 0.063% (goral_qe, sign-off); goral_chip 1.02% VDD and 0.82% VSS by the flow's report on the routed chip, default activity (0.134 W) | sign-off; flow report | met at goral_qe; chip on a tool fault |
-| DRC and LVS | no marker | goral_qe: 0 DRC, LVS pass; goral_chip: 6,465 Metal1 fill-width markers, 10 density windows on Metal2 to Metal5, 6 minimum-area markers on the clock trunk, LVS 3 opens (clock trunk) | sign-off | open at the chip |
-| Gate-level runs | every run passes | 24 of 24 on both levels' synthesized and final netlists (own runs, 50 ps clock to output); signoff's zero-delay runs fail on a race of the check | runs/goral_chip_gatesim.rst | met by the stand-in |
-| Scan | eight chains | 853 or 854 flops in chains 0-5, 1,034 and 1,033 in chains 6 and 7; the shift simulation passes on both final databases | own scan shift simulation | met |
+| CBR latency | at most 24 cycles | 20 (RTL bench); at most 22 cycles slow and 21 fast on the routed chip | bench, own latency script | met; the script's parasitics items fail on 80 port and pad nets |
+| Cells, both levels | about 30,000 | 29,166 at LINE_ENTRIES 4 without ABC buffers at the freeze commit; 70 more in goral_chip since commit 0075cd2 | synthesis | met |
+| Utilization (both levels and ten SRAMs over the core) | 52% | 52.2% at the floorplan, 55.4% routed | own utilization script | set at 52%; routed figure over the script's band of 49-55% |
+| Clock insertion, chip | at most 3.5 ns | 3.748 ns slow, 1.846 ns fast | own clock report, sign-off parasitics | open |
+| Clock skew, chip | at most 0.6 ns | 1.841 ns slow, 1.018 ns fast (out_clk register to the ctl_rdata_q registers beside goral_qe) | own clock report | open |
+| Hold-buffer area | under 10% of cell area | 0.62% goral_qe, 2.14% goral_chip | own hold-buffer script | met |
+| Static IR drop | 1.0% goral_qe, 2.0% goral_chip | 0.063% (goral_qe, sign-off); goral_chip 1.74% VDD and 1.15% VSS by the flow's report on the repaired chip (eco2), default activity, 0.257 W (the close-out pass read 0.134 W, a difference not yet explained) | sign-off; flow report | met at goral_qe; chip on a tool fault |
+| DRC and LVS | no marker | goral_qe: 0 DRC, LVS pass; goral_chip: 0 markers (1,196 inside the kit's pad cells where a bond pad meets its I/O cell, not counted by sign-off), LVS pass | sign-off | met |
+| Gate-level runs | every run passes | 24 of 24 on both levels' synthesized and final netlists (own runs, 50 ps clock to output); signoff's zero-delay runs fail on a race of the check | own gate-level runs | met by the stand-in |
+| Scan | eight chains | 862 or 863 flops in chains 0-5, 1,034 and 1,033 in chains 6 and 7; the shift simulation passes on both final databases | own scan shift simulation | met |
 | Four-state reset run | no control output unknown after reset | 19 of 19 checks pass | own four-state run | met |
 | Coverage | 90% lines and branches | 98.9% lines, 98.2% branches | sign-off coverage, in CI | met |
 | Mutants, goral_chip | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | sign-off mutants, in CI | met |
@@ -68,11 +72,15 @@ four-state Icarus run, the gate-level runs and the scan shift simulation) are
 in scripts/, and each is seen to fail on a bad input in tests/cases/. On the
 final databases of both levels the hold-buffer, four-state, gate-level and
 scan shift checks pass, and flat timing, the clock report, latency and
-utilization fail with the figures above. `make signoff`, which rebuilds both
-levels from a clean checkout, was not run end to end: each level was built
-by its flow targets from the commits named above.
+utilization fail with the figures above. Flat timing, the clock report and
+latency also fail on port and pad nets that signoff's chip SPEF leaves
+without parasitics. `make signoff`, which rebuilds both levels from a clean
+checkout, was not run end to end: each level was built by its flow targets
+from the commits named above, and the chip's variant eco2 had its routed
+repair twice (runs/goral_chip_repair.rst).
 
-Faults of the sign-off command, each with its stand-in:
+Faults of the sign-off command, each with its stand-in, tried again with
+signoff 1.6d on this pass with the same result:
 
 - goral_qe's mutant check fails before it draws, because its instrumented
   netlist with no mutant on fails the test=reset_soft run, while the check's
@@ -88,15 +96,18 @@ Faults of the sign-off command, each with its stand-in:
   stand in. The power and IR checks take their activity from that run and
   fail with it; the flow's own power and drop reports stand in.
 
-The chip's whole run also failed its crossing check on result_error, a
-register that is a constant 0 since the freeze commit and that synthesis
-removes. The configuration no longer names it (commit a44b7a4), and
-`signoff run --only crossings` passes 7 of 7 on the same netlist.
-
 ## RTL freeze
 
 The RTL is frozen at commit c02f03a, with LINE_ENTRIES = 4. Later RTL changes
 need a reason from a report, a review or a failing test.
+
+One change followed, for a report. Sign-off of the close-out pass missed
+setup by 2.017 ns from the egress word select to the slice word registers
+of all seven line slices, up to 1.8 mm away (runs/goral_chip_close.rst).
+Commit 0075cd2 gives each slice its own one-hot copy of the select,
+loaded from the egress's next select, with the same cycle timing. The
+chip bench, coverage and mutant checks pass unchanged, and goral_chip
+synthesizes to 17,001 standard cells (1,033 ABC buffers).
 
 | Level | Standard cells after synthesis | Of them ABC buffers |
 |---|---|---|
