@@ -139,8 +139,12 @@ Routing, antenna, DRC, LVS, extraction and the record failed only on the
 pending rows of items that this pass closed, which the checks ask to
 remove. DRC counts no marker; the fill of commit ead9235 meets every
 density window, and the Metal1 pieces meet the fill width. The levels
-check failed because goral_qe's sign-off report is older than the RTL
-change in rtl/chip, which its design also reads. What is still open:
+check failed because goral_qe's sign-off report was older than the RTL
+change in rtl/chip, which its design also reads. goral_qe's whole run was
+then repeated (SIGNOFF OPEN, mutants open on the check's own fault, setup
++0.515 ns, hold +0.099 ns as before), and ``signoff run --only levels``
+on ``eco2`` reads it as open, listed at goral_qe's level. What is still
+open:
 
 - scan-mode hold, -0.086 ns at the fast corner at 11 endpoints, tester
   inputs in_data[1] and in_data[0] to scan inputs in g_slice[1];

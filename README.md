@@ -21,16 +21,19 @@ north-east, the blocked gap between them, and the 96 pads.
 The design is not signed off. Both levels are routed to GDS, and the
 whole `signoff run` has reached its verdict at both levels, in both modes.
 
-- goral_qe ends SIGNOFF OPEN under signoff 1.6d: 28 checks pass, and the
-  mutant check is open on a fault of the check itself (below).
+- goral_qe ends SIGNOFF OPEN under signoff 1.6d: 27 checks pass, and the
+  mutant check is open on a fault of the check itself (below). It was run
+  again on this pass, with --record, after the chip's RTL change, with the
+  same figures as before.
 - goral_chip (variant eco2 of the repair pass: RTL of commit 0075cd2, flow
   of commit 3b1ee05, routed repair of commit 59e753a, fill of commit
   ead9235) ends SIGNOFF FAIL, with 18 checks passed. Every item that
   failed is either a pending row that this pass closed, which the checks
   ask to remove (setup, scan port skew, antenna, the clock trunk opens and
   markers, LVS, extraction, the fill and minimum-area DRC rules, the
-  record), or the levels check, because goral_qe's sign-off report is older
-  than the chip's RTL change. Setup, functional hold, routing, DRC, LVS,
+  record), or the levels check, because goral_qe's sign-off report was
+  older than the chip's RTL change. With goral_qe's run repeated, `signoff
+  run --only levels` reads it as open, listed at goral_qe's level. Setup, functional hold, routing, DRC, LVS,
   extraction, antennas and crossings pass. What is left, each item listed
   in signoff/pending with its figure: scan-mode hold at the fast corner
   (-0.086 ns, 11 endpoints), 25 slew pins at the slow corner (the
@@ -46,8 +49,8 @@ or from the run that a row names (records in runs/).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| goral_qe sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, mutants open | goral_qe sign-off, signoff 1.6d, routed run 5 | open on a tool fault |
-| goral_chip sign-off | SIGNOFF PASS | SIGNOFF FAIL, 18 checks passed; failed only on closed pending rows and on levels (goral_qe's report predates the RTL change); open electrical, and gatesim, power and ir (tool faults) | runs/goral_chip_repair.rst | open |
+| goral_qe sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, mutants open | goral_qe sign-off of this pass, signoff 1.6d, routed run 5 | open on a tool fault |
+| goral_chip sign-off | SIGNOFF PASS | SIGNOFF FAIL, 18 checks passed; failed only on closed pending rows and on levels (goral_qe's report predated the RTL change; open once it was run again); open electrical, and gatesim, power and ir (tool faults) | runs/goral_chip_repair.rst | open |
 | Core clock, goral_qe, slow corner with 5% OCV | 9.645 ns | setup +0.515 ns, hold +0.099 ns (fast), sign-off parasitics | goral_qe sign-off | met |
 | Core clock, goral_chip | 9.645 ns | setup met at every corner in both modes (+0.213 ns slow in the flow's routed report), func hold met at every corner; scan hold -0.086 ns (fast, 11 endpoints) | goral_chip sign-off | open in scan mode |
 | Flat timing, both levels, both modes | 9.645 ns | func setup and hold met at both corners; scan hold -0.120 ns (fast, 32 endpoints); 131 port and pad nets without parasitics | own flat timing | open |
