@@ -123,7 +123,7 @@ hold 694,035 um2 of standard cells, and the ten SRAMs 2,284,423 um2. 52%
 utilization gives a square core of 2,393 um (5.73 mm2). The floorplan's core
 of 2,389.7 um (5.71 mm2, 52.2%) is within 4 um of it, and the die is
 3,100 x 3,100 um. The clock tree, repair and hold buffers take the routed
-chip to 55.3%.
+chip to 55.4% in the repair pass (55.3% in the close-out pass).
 
 ## Using the repository
 
