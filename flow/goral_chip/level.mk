@@ -47,13 +47,22 @@ chip-finish: chip-route
 
 # Repair the routed database in the functional and then the scan mode, and
 # write it as the fill stage again, so that the flow's final report and GDS
-# are taken from the repaired chip
+# are taken from the repaired chip.
+# Two rounds: the repair rates the nets that it changes by wire-load models
+# (EST-0027), so the first round can leave a weak driver on a long net
+# (the clean build of release 1.0: setup -0.414 ns on the egress select to
+# slice 2). The second round starts from the first round's extraction, which
+# measures those nets (variant r1eco: +0.066 ns).
+CHIP_ECO_ROUNDS ?= 1 2
 chip-eco: $(CHIP_ECO_DONE)
 $(CHIP_ECO_DONE):
-	$(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/extract.tcl RUN_LOG_NAME_STEM=goral_extract
-	$(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/eco.tcl RUN_LOG_NAME_STEM=goral_eco ECO_MODE=func
-	$(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/eco.tcl RUN_LOG_NAME_STEM=goral_eco_scan ECO_MODE=scan
-	$(CHIP_ORFS) FLOW_VARIANT=$(CHIP_VARIANT) do-6_report do-gds
+	for round in $(CHIP_ECO_ROUNDS); do \
+	  $(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/extract.tcl RUN_LOG_NAME_STEM=goral_extract_$$round && \
+	  $(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/eco.tcl RUN_LOG_NAME_STEM=goral_eco_$$round ECO_MODE=func && \
+	  $(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/eco.tcl RUN_LOG_NAME_STEM=goral_eco_scan_$$round ECO_MODE=scan && \
+	  $(CHIP_ORFS) FLOW_VARIANT=$(CHIP_VARIANT) do-6_report || exit 1; \
+	done
+	$(CHIP_ORFS) FLOW_VARIANT=$(CHIP_VARIANT) do-gds
 	touch $@
 
 # Add the seal ring and fill to the GDS alone
