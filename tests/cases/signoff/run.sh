@@ -21,6 +21,8 @@ qe_results=$root/build/flow/goral_qe/results/ihp-sg13g2/goral_qe/${QE_VARIANT:-b
 chip_results=$root/build/flow/goral_chip/results/ihp-sg13g2/goral_chip/${CHIP_VARIANT:-base}
 chip_odb=${CHIP_ODB:-$chip_results/6_final.odb}
 qe_odb=${QE_ODB:-$qe_results/6_final.odb}
+chip_placed_odb=${CHIP_PLACED_ODB:-$chip_results/3_3_place_gp.odb}
+qe_placed_odb=${QE_PLACED_ODB:-$qe_results/3_3_place_gp.odb}
 chip_spef=${CHIP_SPEF_DIR:-$root/build/signoff/goral_chip/parasitics}
 qe_spef=${QE_SPEF_DIR:-$root/build/signoff/goral_qe/parasitics}
 chip_report=${CHIP_REPORT:-$root/build/signoff/goral_chip/report.json}
@@ -120,16 +122,16 @@ latency=(python3 "$scripts/latency.py" --chip-odb "$chip_odb" --chip-spef-dir "$
 "${latency[@]}" --extra-sdc "$cases/$name" > "$work/latency_bad.log" 2>&1
 judge $name "$work/latency_good.log" "$work/latency_bad.log"
 
-# Utilization of a chip whose core was widened
+# Utilization of a placed chip whose core was widened
 name=large_core.py
 echo "Case $name: utilization"
 rm -f "$work/large_core.odb"
-CASE_GOOD=$chip_odb CASE_BAD=$work/large_core.odb \
+CASE_GOOD=$chip_placed_odb CASE_BAD=$work/large_core.odb \
   openroad -python -no_init -no_splash "$cases/$name" > "$work/utilization_edit.log" 2>&1
 if made "$work/large_core.odb" $name; then
-  python3 "$scripts/utilization.py" "${levels[@]}" > "$work/utilization_good.log" 2>&1
-  python3 "$scripts/utilization.py" --chip-odb "$work/large_core.odb" --qe-odb "$qe_odb" \
-    > "$work/utilization_bad.log" 2>&1
+  utilization=(python3 "$scripts/utilization.py" "${levels[@]}" --qe-placed-odb "$qe_placed_odb")
+  "${utilization[@]}" --chip-placed-odb "$chip_placed_odb" > "$work/utilization_good.log" 2>&1
+  "${utilization[@]}" --chip-placed-odb "$work/large_core.odb" > "$work/utilization_bad.log" 2>&1
   judge $name "$work/utilization_good.log" "$work/utilization_bad.log"
 fi
 
