@@ -70,3 +70,21 @@ load_ff = 50
 what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode belongs to the partition's scan interface; no logic inside the engine reads it, and the chip gates the engine's scan inputs with it"
+
+# Each SRAM wrapper is simulated as written. With a mutant drawn inside
+# one, the check gates the macro's clock pin with the mutant's select, and
+# in its zero-delay run the macro then takes each clk_core edge after the
+# registers that drive its address and enables. With no mutant on,
+# test=reset_soft then reads the link RAM a cycle late and a cell leaves
+# twice at 101 us.
+[[mutants.keep]]
+module = "sram_1024x16"
+reason = "the macro's clock pin, gated by the check, races its clk_core inputs in the zero-delay run"
+
+[[mutants.keep]]
+module = "sram_1024x64"
+reason = "the macro's clock pin, gated by the check, races its clk_core inputs in the zero-delay run"
+
+[[mutants.keep]]
+module = "sram_256x64"
+reason = "the macro's clock pin, gated by the check, races its clk_core inputs in the zero-delay run"
