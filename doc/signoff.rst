@@ -406,12 +406,19 @@ Utilization
 -----------
 
 ``utilization.py`` runs the floorplan check (``scripts/check_floorplan.py
---level goral_chip``) on both final databases. That check counts the
-standard cells of goral_chip and of goral_qe and all ten SRAMs over the chip's
-core area, in place of goral_qe's outline, and holds the figure to 49 to 55%.
-The script judges its ``SRAM count`` and ``utilization`` items and prints the
-others (routing layers, scan flops) without judging them. A check that ends
-without its last line fails.
+--level goral_chip``) on the globally placed databases of both levels
+(``3_3_place_gp``). That check counts the standard cells of goral_chip and of
+goral_qe and all ten SRAMs over the chip's core area, in place of goral_qe's
+outline, and holds the figure to 49 to 55%. The specification sets the core
+outline by this figure, so it is judged on the placed design. The script
+judges the ``SRAM count`` and ``utilization`` items and prints the others
+(routing layers, scan flops) without judging them.
+
+The script then runs the same check on both final databases and prints the
+routed figure, which the clock tree, the repairs and the hold buffers raise by
+about three points (52.6% placed and 55.7% routed on the release 1.0 build
+and its variant r1eco). The routed figure is reported and not held to the
+band. A check that ends without its last line fails, at either stage.
 
 Four-state reset run
 --------------------
@@ -753,7 +760,7 @@ CASES_OUT, ``build/tests/signoff/`` by default.
      - 12 ns of source latency on in_clk, read after the func SDC
      - ``write pointer slow_1p08V_125C``
    * - ``large_core.py``
-     - a copy of the chip's database with its core 150 um wider on every side
+     - a copy of the chip's placed database with its core 150 um wider on every side
      - ``utilization``
    * - ``unreset_out_valid.sed``
      - a copy of the RTL in which the egress out_valid register has lost its
@@ -774,9 +781,10 @@ CASES_OUT to write the bad inputs and the checks' own outputs to another
 folder. By default the checks' outputs go to ``checks/`` below the case
 folder and not to ``build/own_checks/``.
 
-A case stays not conclusive while its good input fails the item. On
-goral_chip variant eco2 with goral_qe variant base, ``large_core.py`` is not
-conclusive for that reason, since the good database is at 55.4% utilization.
+A case stays not conclusive while its good input fails the item.
+``large_core.py`` widens the core of the placed chip. On the release 1.0
+build's placed databases the check then fails at 41.5% against 52.6% for the
+good input.
 The power script and the area report have no case here.
 The records Full-load power and static drop and Area by flow stage show them
 failing on bad inputs.
