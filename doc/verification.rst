@@ -267,7 +267,9 @@ Runs
        the 256 paths and a circuit on each, and one cell through each path.
        A path with an even number of ones in its number gets class 2, and
        one with an odd number gets class 1 or 3 by a hash of its bits, so
-       two paths whose numbers differ in one bit never share a class.
+       two paths whose numbers differ in one bit never share a class. Then
+       a core soft reset, G written again, the class of path 1 written once
+       more, and one more cell through each path.
      - Status 3 for the first fetch and outside the map. Frames for other
        nodes unchanged and without effect. Reset values of CONTROL, ALARM,
        ALARM_ENABLE, MASK, WEIGHT, engine ALARM_ENABLE. Only listed bits
@@ -279,7 +281,9 @@ Runs
        addresses read 0, and every writable register keeps the value that
        was written to it before them. Every cell leaves, ACCEPT_COUNT is 0
        for class 0, 64 for classes 1 and 3 and 128 for class 2, and no class
-       counts a discard.
+       counts a discard. After the core soft reset STATUS shows a warm
+       start, and the same counts hold again, so the sweep has reloaded
+       every class copy from its own path.
      - Interface, Register ring and Registers (unlisted addresses).
        Queueing, the class of each path.
    * - ``test=random +seed=1``, ``+seed=2``
@@ -406,7 +410,7 @@ The last runs of ``tests/tb/run.sh`` on the RTL with LINE_ENTRIES 4:
      -
    * - ``test=ring``
      - pass
-     - 191,298
+     - 204,787
      -
    * - ``test=random +seed=1``
      - pass
@@ -417,10 +421,12 @@ The last runs of ``tests/tb/run.sh`` on the RTL with LINE_ENTRIES 4:
      - 46,733
      -
 
-The twelve runs take 12.9 s of wall time after a 12 s build, and 762,000
-clk_core cycles. Most of it is ring traffic, at 7.3 us a frame, and
-``test=ring`` alone takes 2.7 s, mostly for its 512 configuration frames.
-The bench check of sign-off, build included, takes 12 s.
+Before the second round of ``test=ring``, the twelve runs took 12.9 s of
+wall time after a 12 s build. The ``test=ring`` row above is from sign-off's
+bench check of goral_chip with that round, in which the twelve runs take
+4.8 s of wall time together, three at a time, and 776,000 clk_core cycles.
+Most of it is ring traffic, at 7.3 us a frame, and ``test=ring`` alone takes
+1.3 s, mostly for its 512 configuration frames.
 
 Mutants
 -------
@@ -615,6 +621,120 @@ and fills of each entry, give:
 These counts show where data flows, not that a wrong word in that place is
 reported. Note that the load decode and the entry registers of ingress
 entries 2 and 3 are neither drawn on nor exercised by any run.
+
+Queue engine partition
+~~~~~~~~~~~~~~~~~~~~~~
+
+goral_qe has a draw of its own, which the same twelve runs answer through the
+chip, so a mutant in the engine counts as caught only when it shows at the
+pads. The SRAM wrappers are simulated as written. You repeat the check with::
+
+  signoff run signoff/goral_qe.toml --only lock,design,bench,mutants -j 3
+
+Its bars are 85% of the draw over all modules and 70% of the control draw.
+With the default seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - All modules
+     - Control logic
+   * - before the second round of ``test=ring``
+     - 25 of 30
+     - 15 of 20
+   * - with it
+     - 26 of 30
+     - 16 of 20
+
+The same testbench with ``--seed 2`` catches 24 of 30 over all modules,
+below the bar, and 18 of 20 in control logic. Its survivors have not been
+analysed.
+
+The second round sends one cell through every path again after a core soft
+reset, and it catches two survivors:
+
+- Mutant 14 holds bit 5 of the path that the sweep reloads into the class
+  table at 0. After the reset the copy of every path with bit 5 set stays at
+  class 0, which has no pool, and its cell is discarded. The copy of each
+  path 32 lower takes the class of the higher path, which differs from its
+  own because the two numbers differ in one bit.
+- Mutant 98 makes the class copy of path 170 take every class write. Path
+  170 has class 2, and so does path 255, the last one written in the first
+  round and the last one reloaded by the sweep, which hid the mutant. The
+  class of path 1 is therefore written once more before the second round.
+  The cell of path 170 then counts in class 1, and ACCEPT_COUNT[1] and [2]
+  read 65 and 127.
+
+Every other survivor was read against the chip around the engine, and none
+of them can be seen at the pads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Why no run sees it
+   * - 2
+     - ctl_ready stuck at 1
+     - The chip sends an engine command only while engine_ready and the
+       registered ctl_ready are both 1. engine_ready is the registered
+       enq_ready, which is a copy of the same engine signal and is reset
+       with the core domain, so the registered ctl_ready is 1 whenever
+       engine_ready is. The condition does not change.
+   * - 22
+     - Case item ``2'd2`` stuck at 1 for ``a_cw``
+     - The circuit word is loaded again at offset 3, or at offsets 0 and 1
+       depending on how Yosys orders the case items. At offset 3 the pin
+       register still holds the read of offset 0, because the circuit memory
+       is read only in phases 0 and 3 and the macro keeps its output while it
+       is written. The stage registers in the merge do not change between
+       phases 2 and 3 either. A load at offset 0 or 1 is overwritten at
+       offset 2, or at offset 5 for a dequeue, before anything reads it. The
+       proof misses this because it cuts the memories out.
+   * - 25
+     - ``if (ctl_valid)`` inverted for ``ring_cmd``
+     - The decode is loaded in every cycle without ctl_valid and held in the
+       cycle with it. The chip sets ctl_write and ctl_addr at least two
+       cycles before ctl_valid and holds them until the response, so
+       ``ring_cmd`` already has the decode of the request when the command
+       can first start, and it is read only then.
+   * - 28
+     - Purge clears the class head record at offset 1 instead of 3
+     - The record is read only in phase 0, and nothing sets it in the slot of
+       a purge, since only an enqueue sets it at its offset 3.
+   * - 90 (control)
+     - free_hold lost from free_valid
+     - free_valid returns from cycle t + 3 after enq_written in cycle t
+       instead of after the decision, at most nine cycles after enq_written.
+       The chip ignores free_valid for four cycles after enq_written and
+       uses it only at a word 13. enq_written comes at most six cycles
+       after its own word 13, and the next word 13 comes 14 in_clk cycles
+       later, more than 20 clk_core cycles at 66 MHz.
+   * - 91 (control)
+     - ``class_valid[a_class]`` stuck at 1 for ``a_class_empty``
+     - An enqueue that links the first path p into an empty class also takes
+       the append at offset 5. The class tail is already p from offset 3,
+       so the append writes p as the tail again and p into the next field of
+       p. The next field of the only path in a class is never read, because
+       a dequeue reads it only when head and tail differ, and the next path
+       to join overwrites it later.
+   * - 103 (control)
+     - ``phase == 2'd3`` inverted for ``ready``
+     - enq_ready, ctl_ready and free_valid rise one cycle early, in the
+       1,029th cycle after rst_core_n rises. A ring command that waits for
+       the sweep then starts one slot early. At the pads this shows only for
+       a cell whose word 13 reaches the FIFO read register in exactly that
+       cycle, or a fetch inside those four cycles. The interface does not
+       give the FIFO crossing or the ring response to the cycle, so a run
+       that places a cell there would follow the RTL and not the interface.
+   * - 107 (control)
+     - Case item ``2'd2`` inverted for ``a_was_linked``
+     - The flag is loaded at offset 3 instead of offset 2, from the same
+       merged word (see mutant 22). Any load at offset 0 or 1 is
+       overwritten by the one at offset 3, and the flag is first read at
+       offset 4, when it moves to stage B.
 
 Coverage
 --------

@@ -1356,6 +1356,7 @@
     wait_ns(4 * 80.0);
     unlisted_addresses();
     every_path_class();
+    path_classes_after_reset();
     ring_flush();
     ring_period = 80.0;
     wait_ns(4 * 80.0);
@@ -1426,9 +1427,6 @@
   endfunction
 
   static task every_path_class();
-    int first;
-    int last;
-    int index;
     int per_class[CLASSES];
 
     for (int c = 0; c < CLASSES; c++)
@@ -1443,6 +1441,14 @@
     ring_flush();
     note($sformatf("paths in classes 1, 2 and 3: %0d, %0d and %0d, one circuit on each", per_class[1],
                    per_class[2], per_class[3]));
+    cell_on_every_path("every path");
+  endtask
+
+  // One cell through each path, counted by class
+  static task cell_on_every_path(string what);
+    int first;
+    int last;
+    int index;
 
     first = cells.size();
     for (int p = 0; p < PATHS; p++) begin
@@ -1451,11 +1457,31 @@
     end
     last = cells.size() - 1;
     drain();
-    check_cells_left(first, last, "one cell on each path");
-    expect_engine_counters(first, last, 4'b1111, "every path");
+    check_cells_left(first, last, what);
+    expect_engine_counters(first, last, 4'b1111, what);
     for (int c = 0; c < CLASSES; c++)
-      expect_range(ENG_DISCARD + 16'(c), 0, 0, $sformatf("every path DISCARD_COUNT[%0d]", c));
+      expect_range(ENG_DISCARD + 16'(c), 0, 0, $sformatf("%s DISCARD_COUNT[%0d]", what, c));
     run_checks();
+  endtask
+
+  // Classes after a core soft reset, which reloads them from the path words.
+  // Path 1 is written again before the cells, because a class copy that took
+  // every write would otherwise end with the class of path 255, which every
+  // path of even parity shares.
+  static task path_classes_after_reset();
+    realtime t_stop;
+    bit cold;
+
+    core_soft_reset(t_stop);
+    wait_engine_ready(cold);
+    check(!cold, "STATUS reads a cold start after a core soft reset");
+    note($sformatf("core soft reset with every path configured, out_clk held low for %0d cycles",
+                   egress_low_cycles));
+    for (int c = 1; c < CLASSES; c++)
+      post_pool(PARAM_G + c, 256);
+    setup_path(1, class_by_parity(1));
+    ring_flush();
+    cell_on_every_path("every path after a core soft reset");
   endtask
 
   // Random traffic and settings
