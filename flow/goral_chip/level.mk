@@ -53,9 +53,14 @@ chip-finish: chip-route
 # (the clean build of release 1.0: setup -0.414 ns on the egress select to
 # slice 2). The second round starts from the first round's extraction, which
 # measures those nets (variant r1eco: +0.066 ns).
+# Ahead of them, the clock pins over the slew limit get a repeater at
+# their leaf (clock_leaf.tcl), from the typical corner's extraction.
 CHIP_ECO_ROUNDS ?= 1 2
 chip-eco: $(CHIP_ECO_DONE)
 $(CHIP_ECO_DONE):
+	$(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/extract.tcl RUN_LOG_NAME_STEM=goral_extract_0
+	$(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/clock_leaf.tcl RUN_LOG_NAME_STEM=goral_clock_leaf CORNERS=typ
+	$(CHIP_ORFS) FLOW_VARIANT=$(CHIP_VARIANT) do-6_report
 	for round in $(CHIP_ECO_ROUNDS); do \
 	  $(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/extract.tcl RUN_LOG_NAME_STEM=goral_extract_$$round && \
 	  $(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/eco.tcl RUN_LOG_NAME_STEM=goral_eco_$$round ECO_MODE=func && \

@@ -58,6 +58,7 @@ CLOCK_PARTS = [
     ("fanout splits", r"^clock_fanout_\d+$"),
     ("rebalance", r"^clock_rebalance_"),
     ("repeaters", r"_clock_repeater\d*$"),
+    ("leaf repeaters", r"^clock_leaf_\d+$"),
 ]
 CLOCK_PARTS = [(label, re.compile(pattern)) for label, pattern in CLOCK_PARTS]
 
