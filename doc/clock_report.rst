@@ -1,6 +1,6 @@
 .. Written by scripts/signoff/clock_report.py, do not edit.
 
-These tables were written by ``clock_report.py`` from goral_chip variant r1eco (sign-off run goral_chip of 2026-12-25 06:53) and goral_qe variant base (sign-off run goral_qe of 2026-12-25 05:02) at commit b8f017444baa with uncommitted changes, with extracted parasitics. Insertion is counted from the clk_core pad. The effective arrival of an SRAM adds its internal clock delay, and goral_qe's registers are placed at its clock pin's arrival plus the clock tree delays of its Liberty view. The limits are 3.5 ns of insertion and a 0.6 ns window.
+These tables were written by ``clock_report.py`` from goral_chip variant s5leaf (sign-off run goral_chip of 2026-12-25 12:14) and goral_qe variant base (sign-off run goral_qe of 2026-12-25 09:51) at commit 835cda70bc4a with uncommitted changes, with extracted parasitics. Insertion is counted from the clk_core pad. The effective arrival of an SRAM adds its internal clock delay, and goral_qe's registers are placed at its clock pin's arrival plus the clock tree delays of its Liberty view. The limits are 3.5 ns of insertion and a 0.6 ns window.
 
 .. list-table:: clk_core sinks at slow_1p08V_125C (ns)
    :header-rows: 1
@@ -15,130 +15,130 @@ These tables were written by ``clock_report.py`` from goral_chip variant r1eco (
      - Result
    * - buffer control
      - 28
-     - 3.078
-     - 3.630
-     - 3.078
-     - 3.630
-     - 0.552
+     - 3.069
+     - 3.615
+     - 3.069
+     - 3.615
+     - 0.546
      - fail
    * - clock and reset
      - 9
-     - 3.022
-     - 3.076
-     - 3.022
-     - 3.076
-     - 0.055
+     - 3.018
+     - 3.061
+     - 3.018
+     - 3.061
+     - 0.044
      - pass
    * - control ring
      - 438
-     - 3.009
-     - 3.890
-     - 3.009
-     - 3.890
-     - 0.881
+     - 3.002
+     - 3.877
+     - 3.002
+     - 3.877
+     - 0.875
      - fail
    * - egress
      - 126
-     - 2.293
+     - 2.294
      - 3.201
-     - 2.293
+     - 2.294
      - 3.201
      - 0.908
      - fail
    * - ingress
      - 167
-     - 2.910
-     - 3.083
-     - 2.910
-     - 3.083
-     - 0.172
+     - 2.906
+     - 3.074
+     - 2.906
+     - 3.074
+     - 0.167
      - pass
    * - line slice 0
      - 552
-     - 3.050
-     - 3.317
-     - 3.050
-     - 3.317
-     - 0.266
-     - pass
+     - 3.052
+     - 3.653
+     - 3.052
+     - 3.653
+     - 0.602
+     - fail
    * - line slice 1
      - 552
-     - 3.049
+     - 3.050
      - 3.349
-     - 3.049
+     - 3.050
      - 3.349
      - 0.300
      - pass
    * - line slice 2
      - 552
-     - 2.903
-     - 3.529
-     - 2.903
-     - 3.529
-     - 0.626
+     - 2.904
+     - 3.654
+     - 2.904
+     - 3.654
+     - 0.749
      - fail
    * - line slice 3
      - 552
-     - 2.943
-     - 3.297
-     - 2.943
-     - 3.297
-     - 0.355
+     - 2.944
+     - 3.303
+     - 2.944
+     - 3.303
+     - 0.359
      - pass
    * - line slice 4
      - 552
-     - 2.929
-     - 3.680
-     - 2.929
-     - 3.680
-     - 0.751
+     - 2.930
+     - 3.726
+     - 2.930
+     - 3.726
+     - 0.796
      - fail
    * - line slice 5
      - 552
-     - 2.929
-     - 3.218
-     - 2.929
-     - 3.218
-     - 0.288
+     - 2.930
+     - 3.222
+     - 2.930
+     - 3.222
+     - 0.291
      - pass
    * - line slice 6
      - 552
-     - 2.932
+     - 2.933
      - 3.229
-     - 2.932
+     - 2.933
      - 3.229
      - 0.296
      - pass
    * - out_clk pad
      - 1
-     - 2.876
-     - 2.876
-     - 2.876
-     - 2.876
+     - 2.877
+     - 2.877
+     - 2.877
+     - 2.877
      - 0.000
      - pass
    * - scan lockup latches
      - 4
-     - 3.034
-     - 3.622
-     - 3.034
-     - 3.622
-     - 0.588
+     - 3.027
+     - 3.597
+     - 3.027
+     - 3.597
+     - 0.570
      - fail
    * - goral_qe clock pin
      - 1
-     - 1.958
-     - 1.958
-     - 1.958
-     - 1.958
+     - 1.959
+     - 1.959
+     - 1.959
+     - 1.959
      -
      - pass
    * - goral_qe registers
      - 2067
-     - 2.074
-     - 2.831
-     - 2.074
-     - 2.831
+     - 2.076
+     - 2.832
+     - 2.076
+     - 2.832
      - 0.757
      - fail
    * - SRAM g_slice[0].u_slice/u_sram/u_macro
@@ -185,44 +185,44 @@ These tables were written by ``clock_report.py`` from goral_chip variant r1eco (
      - 1
      - 2.265
      - 2.265
-     - 3.113
-     - 3.113
+     - 3.114
+     - 3.114
      - 0.000
      - pass
    * - SRAM g_slice[6].u_slice/u_sram/u_macro
      - 1
-     - 2.285
-     - 2.285
-     - 3.134
-     - 3.134
+     - 2.286
+     - 2.286
+     - 3.135
+     - 3.135
      - 0.000
      - pass
    * - SRAM u_qe/u_circuit_ram/u_macro
      - 1
-     - 2.567
-     - 2.567
-     - 3.416
-     - 3.416
+     - 2.569
+     - 2.569
+     - 3.417
+     - 3.417
      - 0.000
      - pass
    * - SRAM u_qe/u_link_ram/u_macro
      - 1
-     - 2.414
-     - 2.414
-     - 3.263
-     - 3.263
+     - 2.416
+     - 2.416
+     - 3.265
+     - 3.265
      - 0.000
      - pass
    * - SRAM u_qe/u_path_ram/u_macro
      - 1
-     - 2.416
-     - 2.416
-     - 3.264
-     - 3.264
+     - 2.417
+     - 2.417
+     - 3.266
+     - 3.266
      - 0.000
      - pass
 
-At slow_1p08V_125C the effective arrivals span 2.074 to 3.890 ns, a window of 1.816 ns (over the 0.6 ns limit), from u_qe/clk_core + min_clock_tree_path to u_control_ring/u_registers/result_data[6]$_DFFE_PN0P_/CLK. goral_qe's clock pin is reached at 1.958 ns.
+At slow_1p08V_125C the effective arrivals span 2.076 to 3.877 ns, a window of 1.801 ns (over the 0.6 ns limit), from u_qe/clk_core + min_clock_tree_path to u_control_ring/u_registers/result_data[6]$_DFFE_PN0P_/CLK. goral_qe's clock pin is reached at 1.959 ns.
 
 .. list-table:: clk_core sinks at fast_1p32V_m40C (ns)
    :header-rows: 1
@@ -237,130 +237,130 @@ At slow_1p08V_125C the effective arrivals span 2.074 to 3.890 ns, a window of 1.
      - Result
    * - buffer control
      - 28
-     - 1.366
-     - 1.699
-     - 1.366
-     - 1.699
-     - 0.333
+     - 1.363
+     - 1.690
+     - 1.363
+     - 1.690
+     - 0.327
      - pass
    * - clock and reset
      - 9
-     - 1.342
-     - 1.383
-     - 1.342
-     - 1.383
-     - 0.041
+     - 1.340
+     - 1.376
+     - 1.340
+     - 1.376
+     - 0.036
      - pass
    * - control ring
      - 438
-     - 1.335
-     - 1.879
-     - 1.335
-     - 1.879
-     - 0.544
+     - 1.333
+     - 1.874
+     - 1.333
+     - 1.874
+     - 0.540
      - pass
    * - egress
      - 126
      - 1.026
-     - 1.441
+     - 1.442
      - 1.026
-     - 1.441
+     - 1.442
      - 0.415
      - pass
    * - ingress
      - 167
-     - 1.291
-     - 1.373
-     - 1.291
-     - 1.373
-     - 0.081
+     - 1.290
+     - 1.369
+     - 1.290
+     - 1.369
+     - 0.079
      - pass
    * - line slice 0
      - 552
      - 1.352
-     - 1.540
+     - 1.717
      - 1.352
-     - 1.540
-     - 0.188
+     - 1.717
+     - 0.365
      - pass
    * - line slice 1
      - 552
-     - 1.355
-     - 1.536
-     - 1.355
-     - 1.536
-     - 0.180
+     - 1.356
+     - 1.538
+     - 1.356
+     - 1.538
+     - 0.182
      - pass
    * - line slice 2
      - 552
      - 1.288
-     - 1.669
+     - 1.718
      - 1.288
-     - 1.669
-     - 0.381
+     - 1.718
+     - 0.429
      - pass
    * - line slice 3
      - 552
      - 1.308
-     - 1.528
+     - 1.530
      - 1.308
-     - 1.528
-     - 0.220
+     - 1.530
+     - 0.222
      - pass
    * - line slice 4
      - 552
      - 1.299
-     - 1.780
+     - 1.783
      - 1.299
-     - 1.780
-     - 0.482
+     - 1.783
+     - 0.483
      - pass
    * - line slice 5
      - 552
      - 1.301
-     - 1.430
+     - 1.431
      - 1.301
-     - 1.430
-     - 0.129
+     - 1.431
+     - 0.130
      - pass
    * - line slice 6
      - 552
-     - 1.303
+     - 1.304
      - 1.416
-     - 1.303
+     - 1.304
      - 1.416
-     - 0.113
+     - 0.112
      - pass
    * - out_clk pad
      - 1
-     - 1.273
-     - 1.273
-     - 1.273
-     - 1.273
+     - 1.274
+     - 1.274
+     - 1.274
+     - 1.274
      - 0.000
      - pass
    * - scan lockup latches
      - 4
-     - 1.357
-     - 1.702
-     - 1.357
-     - 1.702
-     - 0.344
+     - 1.355
+     - 1.697
+     - 1.355
+     - 1.697
+     - 0.341
      - pass
    * - goral_qe clock pin
      - 1
-     - 0.858
-     - 0.858
-     - 0.858
-     - 0.858
+     - 0.859
+     - 0.859
+     - 0.859
+     - 0.859
      -
      - pass
    * - goral_qe registers
      - 2067
      - 0.921
-     - 1.322
+     - 1.323
      - 0.921
-     - 1.322
+     - 1.323
      - 0.402
      - pass
    * - SRAM g_slice[0].u_slice/u_sram/u_macro
@@ -405,10 +405,10 @@ At slow_1p08V_125C the effective arrivals span 2.074 to 3.890 ns, a window of 1.
      - pass
    * - SRAM g_slice[5].u_slice/u_sram/u_macro
      - 1
-     - 0.977
-     - 0.977
-     - 1.318
-     - 1.318
+     - 0.978
+     - 0.978
+     - 1.319
+     - 1.319
      - 0.000
      - pass
    * - SRAM g_slice[6].u_slice/u_sram/u_macro
@@ -421,10 +421,10 @@ At slow_1p08V_125C the effective arrivals span 2.074 to 3.890 ns, a window of 1.
      - pass
    * - SRAM u_qe/u_circuit_ram/u_macro
      - 1
-     - 1.099
-     - 1.099
-     - 1.440
-     - 1.440
+     - 1.100
+     - 1.100
+     - 1.441
+     - 1.441
      - 0.000
      - pass
    * - SRAM u_qe/u_link_ram/u_macro
@@ -437,12 +437,12 @@ At slow_1p08V_125C the effective arrivals span 2.074 to 3.890 ns, a window of 1.
      - pass
    * - SRAM u_qe/u_path_ram/u_macro
      - 1
-     - 1.031
-     - 1.031
-     - 1.372
-     - 1.372
+     - 1.032
+     - 1.032
+     - 1.373
+     - 1.373
      - 0.000
      - pass
 
-At fast_1p32V_m40C the effective arrivals span 0.921 to 1.879 ns, a window of 0.958 ns (over the 0.6 ns limit), from u_qe/clk_core + min_clock_tree_path to u_control_ring/u_registers/result_data[6]$_DFFE_PN0P_/CLK. goral_qe's clock pin is reached at 0.858 ns.
+At fast_1p32V_m40C the effective arrivals span 0.921 to 1.874 ns, a window of 0.952 ns (over the 0.6 ns limit), from u_qe/clk_core + min_clock_tree_path to u_control_ring/u_registers/result_data[6]$_DFFE_PN0P_/CLK. goral_qe's clock pin is reached at 0.859 ns.
 

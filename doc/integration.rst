@@ -164,8 +164,8 @@ receivers. Each side of the ring has one pad each of IOVDD, VDD, VSS and
 IOVSS at positions 11 to 14. Bond all 16 and decouple each pair at its
 leads.
 
-The figures below come from the release build (runs/release_1_0.rst),
-with the activity of the testbench's sustained workload on the final
+The figures below come from the second clean build (runs/clean_build_2.rst),
+and release 1.0 read the same, with the activity of the testbench's sustained workload on the final
 netlists, at the slow corner. The typical and fast corners and the IOVDD
 supply were not analyzed.
 
@@ -387,18 +387,19 @@ mode.
 Clock report
 ------------
 
-The clock of the release chip per sink group, at the slow and fast
-corners, is in the clock report page (clock_report.rst), which
-``scripts/signoff/clock_report.py`` generated from variant r1eco. The
+The clock per sink group, at the slow and fast corners, is in the clock
+report page (clock_report.rst), which ``scripts/signoff/clock_report.py``
+generated from goral_chip variant s5leaf of the second clean build. The
 insertion limit is 3.5 ns and the window limit 0.6 ns. Both are missed
 (see Open items).
 
 Open items
 ----------
 
-These items of the sign-off pending list stand in release 1.0 (chip
-variant r1eco, runs/release_1_0.rst). Where sign-off cannot judge an item,
-the figure is the one that stands in for it.
+These items of the sign-off pending list stand for goral_chip variant
+s5leaf and goral_qe of the second clean build (runs/clean_build_2.rst).
+Where sign-off cannot judge an item, the figure is the one that stands in
+for it.
 
 .. list-table::
    :header-rows: 1
@@ -406,18 +407,16 @@ the figure is the one that stands in for it.
    * - Item
      - Figure
      - What it means for you
-   * - Clock slew
-     - 10 clock pins at up to 506 ps at the typical corner (limit 150 ps), control-ring
-       registers north-west of goral_qe.
-     - None at the board. Setup and hold of those registers pass.
    * - Clock insertion and window
-     - insertion 3.890 ns at the slow corner and 1.879 ns at the fast corner, window 1.816 ns slow and 0.958 ns fast (limits 3.5 ns and 0.6 ns).
-     - Setup and hold pass at every corner in both modes, flat and at the
-       chip.
-   * - Utilization
-     - 55.7% of the core on the routed databases, against a band of 49%
-       to 55%.
-     - None.
+     - insertion 3.877 ns at the slow corner and 1.874 ns at the fast
+       corner, window 1.801 ns slow and 0.952 ns fast (limits 3.5 ns and
+       0.6 ns).
+     - Setup and hold pass at every corner in both modes at sign-off.
+   * - Flat timing
+     - func setup -0.126 ns at the slow corner at one endpoint (the egress
+       fill entry to slice 2's word select) when both levels are timed flat
+       by the project's script; sign-off passes it.
+     - None at the board. The path is internal to the core.
    * - Gate-level simulation
      - Sign-off's zero-delay run of the flat netlist fails on the gated
        clocks of the line slices. The project's gate-level runs with 50 ps
@@ -427,8 +426,3 @@ the figure is the one that stands in for it.
      - Sign-off's power and IR checks take their activity from that run and
        fail with it. The project's full-load script stands in: 99.6 mW at the slow corner for the chip with goral_qe's 15.3 mW, static drop 1.056% on VDD and 0.690% on VSS (goral_chip) and 0.511% and 0.084% (goral_qe) of 1.08 V.
      - Use these figures for the supply design.
-   * - goral_qe mutants
-     - Sign-off's run of goral_qe's own mutants gates the link RAM's clock
-       pin and fails a reset test with no mutant on. The chip's mutant check
-       covers the engine's modules.
-     - None.

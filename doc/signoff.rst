@@ -792,10 +792,11 @@ failing on bad inputs.
 Results
 -------
 
-The checks last ran on release 1.0 (runs/release_1_0.rst): flat timing,
-the clock report, latency, utilization and hold buffers on the chip's
-variant r1eco with its sign-off SPEF, the others in ``make signoff`` on the
-clean build (variant base).
+The checks last ran in the second clean build (runs/clean_build_2.rst).
+``make signoff`` at commit 8a65eab ran them all on its databases (variant
+base). Flat timing, the clock report, latency, utilization and hold buffers
+then ran again on goral_chip variant s5leaf, the same routed chip finished
+with the clock leaf stage of commit 1fc3fb4, with its sign-off SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -803,24 +804,24 @@ clean build (variant base).
    * - Check
      - Result
      - Figures
-   * - flat timing (r1eco)
+   * - flat timing (s5leaf)
      - fail
-     - func setup -0.098 ns at the slow corner at 1 endpoint, the same
-       egress select to slice 2 that sign-off passes by 0.066 ns; hold
-       +0.209 ns slow, +0.048 ns fast; scan mode met
-   * - clock report (r1eco)
+     - func setup -0.126 ns at the slow corner at 1 endpoint, the egress
+       fill entry to slice 2's word select, which sign-off passes; hold
+       +0.209 ns slow, +0.045 ns fast; scan mode met (base: -0.098 ns)
+   * - clock report (s5leaf)
      - fail
-     - insertion 3.890 ns slow (control ring), 1.879 ns fast; window
-       1.816 ns slow, 0.958 ns fast
-   * - latency (r1eco)
-     - pass but for the run item
-     - 21 cycles at both corners (limit 24)
-   * - utilization (r1eco)
-     - fail
-     - 55.7% (52.3% at the floorplan)
-   * - hold buffers (r1eco)
+     - insertion 3.877 ns slow (control ring), 1.874 ns fast; window
+       1.801 ns slow, 0.952 ns fast (base: 3.890, 1.879, 1.816, 0.958)
+   * - latency (s5leaf)
      - pass
-     - 2.59% goral_chip, 0.61% goral_qe
+     - 21 cycles at both corners (limit 24)
+   * - utilization (s5leaf)
+     - pass
+     - 52.6% placed, 55.7% routed (reported)
+   * - hold buffers (s5leaf)
+     - pass
+     - 2.55% goral_chip, 0.61% goral_qe
    * - gate-level runs (base)
      - pass
      - 24 of 24
@@ -835,9 +836,7 @@ clean build (variant base).
      - 99.58 mW, VDD 1.056%, VSS 0.690% (chip); 15.25 mW, VDD 0.511%,
        VSS 0.084% (goral_qe)
    * - area report (base)
-     - fail in the run
-     - stopped on the 25 scan input delay cells, which it did not
-       classify; with the rule of the later commit it reads 52.26% at the
-       floorplan and 55.67% routed
+     - pass
+     - 52.26% at the floorplan and 55.67% routed
 
 The misses stand in signoff/pending under the names of the checks.

@@ -239,3 +239,53 @@ of each run is beside this table.
      - -
      - 0 markers, LVS pass
      - 622,386
+   * - goral_chip_clock_leaf, s5a
+     - 8a65eab with the channel test in balance.tcl, on the release 1.0 placement
+     - goral_chip
+     - global route, stopped
+     - +0.155 (before the global-route rebalance)
+     - -
+     - -0.266 slow, before the global-route rebalance
+     - -
+     - -
+     - -
+   * - goral_chip_clock_leaf, r1clk2
+     - 1fc3fb4 (clock leaf stage) on variant r1eco, one round of the routed repair
+     - goral_chip
+     - clock leaf repeaters and routed repair; sign-off clocks, slack and electrical only
+     - +0.004
+     - 0.000
+     - +0.081 fast
+     - -
+     - -
+     - -
+   * - clean_build_2, base
+     - 8a65eab
+     - goral_chip and goral_qe
+     - make signoff from a clean checkout, routed repair twice; both levels signed off, own checks
+     - +0.066 (chip); +0.394 (goral_qe)
+     - 0.000
+     - +0.081 fast (chip); +0.098 fast (goral_qe)
+     - 0 (global route)
+     - 0 markers, LVS pass (both levels)
+     - 622,386 (chip), 275,246 (goral_qe)
+   * - clean_build_2, goral_qe at 1fc3fb4
+     - 1fc3fb4 (testbench of c0a6bdf) on the base databases
+     - goral_qe
+     - sign-off again, and with --release: SIGNOFF PASS
+     - +0.394
+     - 0.000
+     - +0.098 fast
+     - -
+     - 0 markers, LVS pass
+     - 275,246
+   * - clean_build_2, s5leaf
+     - 1fc3fb4 (clock leaf stage and routed repair) on the base routed database
+     - goral_chip
+     - clock leaf repeaters, routed repair twice, GDS with seal ring and fill, whole sign-off with --record
+     - +0.042
+     - 0.000
+     - +0.081 fast
+     - -
+     - 0 markers, LVS pass
+     - 622,468
