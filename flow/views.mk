@@ -7,7 +7,7 @@ VIEWS_QE_RESULTS = $(CURDIR)/build/flow/goral_qe/results/ihp-sg13g2/goral_qe/$(Q
 VIEWS_CHIP_RESULTS = $(CURDIR)/build/flow/goral_chip/results/ihp-sg13g2/goral_chip/$(CHIP_VARIANT)
 VIEWS_CORNERS = slow typ fast
 VIEWS_MODES = func scan
-VIEWS_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
+VIEWS_OPENROAD = env FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 2 -exit
 
 # Parasitics come from each level's sign-off run of the same database
 QE_SIGNOFF_OUT ?= $(CURDIR)/build/signoff/goral_qe

@@ -11,6 +11,11 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+# The flow and sign-off time the standard cells from the platform's Liberty
+# (revision 0.1.3); the kit's libs.ref holds revision 0.1.4, whose tables
+# differ. The project's timing scripts read the platform's files too, so that
+# their figures stand beside sign-off's on the same models.
+PLATFORM_LIB = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lib"
 PERIOD_NS = 9.645
 SRAMS = ("RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist",
          "RM_IHPSG13_1P_1024x16_c2_bm_bist")
@@ -36,9 +41,9 @@ def sram_liberty(sram, corner):
 
 
 def liberty(corner, qe_views=None):
-    """The kit's cell, pad and SRAM Liberty of a corner, and goral_qe's view if asked."""
+    """The platform's cell Liberty, the kit's pad and SRAM Liberty of a corner, and goral_qe's view if asked."""
     names = CORNERS[corner]
-    files = [KIT / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{names['cells']}.lib",
+    files = [PLATFORM_LIB / f"sg13g2_stdcell_{names['cells']}.lib",
              KIT / "sg13g2_io" / "lib" / f"sg13g2_io_{names['pads']}.lib"]
     files += [sram_liberty(sram, corner) for sram in SRAMS]
     if qe_views:

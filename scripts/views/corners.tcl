@@ -1,6 +1,13 @@
 # View corners
 
 set view_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The flow and sign-off time the standard cells from the platform's Liberty
+# (revision 0.1.3), not the kit's libs.ref (revision 0.1.4): so do the views.
+if {[info exists ::env(FLOW_HOME)]} {
+  set view_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+} else {
+  set view_platform /opt/orfs/flow/platforms/ihp-sg13g2/lib
+}
 set view_srams {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
                 RM_IHPSG13_1P_1024x16_c2_bm_bist}
 
@@ -20,12 +27,12 @@ proc need_file {path} {
 }
 
 proc corner_libraries {corner {extra {}}} {
-  global view_kit view_srams view_corners
+  global view_kit view_platform view_srams view_corners
   if {![dict exists $view_corners $corner]} {
     error "unknown corner $corner"
   }
   set names [dict get $view_corners $corner]
-  set files [list $view_kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $names cells].lib \
+  set files [list $view_platform/sg13g2_stdcell_[dict get $names cells].lib \
                   $view_kit/sg13g2_io/lib/sg13g2_io_[dict get $names pads].lib]
   foreach sram $view_srams {
     lappend files $view_kit/sg13g2_sram/lib/${sram}_[dict get $names srams].lib
