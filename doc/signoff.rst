@@ -158,7 +158,9 @@ spacers and cells without a signal pin. The
 same session lists the level's nets that carry no wire (see below). The item
 ``netlist LEVEL`` fails when the session does not write both files.
 
-Each timing session reads the kit's cell, pad and SRAM Liberty of the corner,
+Each timing session reads the cell Liberty of the corner from the platform
+folder that the flow and sign-off read (revision 0.1.3), and the kit's pad
+and SRAM Liberty,
 links goral_chip's written netlist with goral_qe's, reads the chip's SPEF and
 goral_qe's with ``-path u_qe``, and reads the chip's SDC of the mode. Clocks
 are propagated, with on-chip variation, and recovery and removal checks are
@@ -194,9 +196,17 @@ escaped, so the script writes a copy of each SPEF with every bare slash
 escaped and ``/`` as divider, and reads the copy.
 
 The script does not time the typical corner, reads no crosstalk, and does
-not look for unconstrained endpoints, which sign-off checks at each level. It
-reads the kit's cell Liberty, whereas sign-off reads the flow's copy of it,
-which differs in some pins' capacitance ranges.
+not look for unconstrained endpoints, which sign-off checks at each level.
+
+Until commit aac8680 the script read the kit's own copy of the cell Liberty
+(libs.ref, revision 0.1.4), which gives each input pin a capacitance range.
+With it, on-chip variation slowed every stage of the chip's worst path, and
+flat timing read -0.126 ns where sign-off read +0.042 ns on the same routed
+chip; with the platform's revision the two agree (runs/flat_timing_liberty.rst).
+The chip's margin on that path is therefore smaller than the difference
+between the two revisions: a move to revision 0.1.4 needs the flow's repair
+run against it. The clock report, the latency check and the hand-off views'
+comparison read the same files as flat timing.
 
 Clock report
 ------------

@@ -17,10 +17,10 @@ source $::env(LAYER_PARASITICS_FILE)
 # With both corners in this session, out_clk takes the latency of one
 # corner against data of the other. Its output paths are checked a corner
 # a session in the final report.
-if {$mode eq "func"} {
-  set_false_path -to [get_clocks out_clk]
-} else {
+if {$mode eq "scan"} {
   chip_scan_domain_holds
+} else {
+  set_false_path -to [get_clocks out_clk]
 }
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -95,6 +95,24 @@ foreach net [$block getNets] {
 }
 puts "ECO: $clock_nets clock nets kept"
 
+# Keep the tree's cells for area recovery
+# Downsizing a clock buffer or a register's clock pin moves the arrivals
+# that the tree and the leaf repeaters were balanced to.
+if {$mode eq "recover"} {
+  set clock_cells 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+        set_dont_touch [get_cells [$inst getName]]
+        incr clock_cells
+        break
+      }
+    }
+  }
+  puts "ECO: $clock_cells clock tree cells kept"
+}
+
 # Repair on the extracted wires
 # Changed nets are estimated from placement until they are routed again.
 # Buffers are not removed, since a merged net would keep its old wire.
@@ -104,6 +122,10 @@ global_route -start_incremental
 if {$mode eq "func"} {
   repair_design_helper
   repair_timing_helper -setup
+}
+if {$mode eq "recover"} {
+  repair_timing -recover_power $::env(ECO_RECOVER_PERCENT) -setup_margin $::env(ECO_RECOVER_MARGIN) -verbose
+  eco_summary recovered
 }
 repair_timing_helper -hold
 

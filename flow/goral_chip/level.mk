@@ -70,6 +70,18 @@ $(CHIP_ECO_DONE):
 	$(CHIP_ORFS) FLOW_VARIANT=$(CHIP_VARIANT) do-gds
 	touch $@
 
+# Area recovery trial on a finished variant, outside the default flow
+# Cells on paths with setup slack above the margin are downsized on the
+# extracted wires, the tree is kept, and the chip is reported again.
+CHIP_RECOVER_PERCENT ?= 100
+CHIP_RECOVER_MARGIN ?= 0.15
+.PHONY: chip-recover
+chip-recover:
+	$(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/extract.tcl RUN_LOG_NAME_STEM=goral_extract_recover
+	$(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/eco.tcl RUN_LOG_NAME_STEM=goral_eco_recover \
+	  ECO_MODE=recover ECO_RECOVER_PERCENT=$(CHIP_RECOVER_PERCENT) ECO_RECOVER_MARGIN=$(CHIP_RECOVER_MARGIN)
+	$(CHIP_ORFS) FLOW_VARIANT=$(CHIP_VARIANT) do-6_report
+
 # Add the seal ring and fill to the GDS alone
 # The kit's sealring.py draws the ring, fill.py copies it into the top cell
 # and fills Activ, GatPoly and Metal1 to Metal5, and the kit's filler.py adds
