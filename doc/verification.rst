@@ -194,14 +194,18 @@ Runs
      - R1, R6, R15. Interface, Ingress outcomes (cut cell).
    * - ``test=commands``
      - One circuit under traffic at 66 MHz, with depth limit 8. Ring commands
-       back to back on the same circuit and its path.
+       back to back on the same circuit and its path. Last, 24 cells at
+       66 MHz taken in turn by the relinked circuit in class 2 and a new
+       circuit in class 1, with class 3 empty.
      - Depth limit write on the linked circuit accepted. Writes that select
        the head, the path of the linked circuit, or the class of its linked
        path refused, and the context unchanged. Relink refused while linked.
        Purge done. After draining: the path moves to class 3 and the cells
-       count there, link word and path 0x900 writes refused, engine ALARM bit
-       2, relink accepted and cells counted in class 2, free lines 1,024 and
-       OCCUPANCY 0.
+       count there, link word and path 0x900 writes refused, each setting
+       engine ALARM bit 2 after a clear, relink accepted and cells counted
+       in class 2, free lines 1,024 and OCCUPANCY 0. After the last part,
+       every cell leaves, ACCEPT_COUNT[2], and OCCUPANCY of classes 1 to 3
+       and COMMON_USE at 0.
      - R3, R5, R13.
    * - ``test=pools``
      - Classes 1 to 3 with G 6, 4, 2, C 10, 6, 20 and S 12, traffic at
@@ -209,21 +213,27 @@ Runs
        cells held, then raised to 8, S lowered to 5, then C[2] raised to 12
        and S to 16. A second burst after draining. Then G 4, C 60 and S 20
        for classes 1 to 3, and 180 cells at 66 MHz to each class alone, so
-       that its excess climbs past 16 and is held at S.
+       that its excess climbs past 16 and is held at S. Last, G[1] 512 and
+       1,300 cells at 66 MHz on eight circuits of one class 1 path in turn,
+       so that every buffer line is used again.
      - Admission against the rule, every decided cell. OCCUPANCY and
        COMMON_USE 0 at idle. ACCEPT_COUNT and DISCARD_COUNT of classes 1
-       and 2.
+       and 2. Every one of the 1,300 cells leaves once, intact and in order.
      - R7. Requirements, buffer accounting.
    * - ``test=purge``
      - Five times: 30 cells on CBR circuit 500 at 66 MHz, a purge of it, and
        six cells on CBR circuit 501 on another path whose first word 13 falls
        from 24 cycles before to 16 cycles after the purge frame ends. Then a
        class 3 circuit purged while class 1 is backlogged with weight 100,
-       and relinked at once and after the clean-up.
+       and relinked at once and after the clean-up. Last, under the same
+       backlog, a cell on class 3 circuit 505 just after a class 3 turn,
+       and a purge of 505 while that cell waits for the next turn.
      - Every cell of 501 leaves once. Both CBR circuits can be relinked and
        carry cells afterwards. The relink of the purged class 3 circuit is
        refused while it is still linked and accepted after its class had a
-       turn. Free lines and OCCUPANCY at idle.
+       turn. The waiting cell of 505 never leaves, and the purge is
+       checked to act before class 3 can be served again. Free lines and
+       OCCUPANCY at idle.
      - R2.
    * - ``test=errors``
      - 20 words before the first in_soc and three cells during the rst_n sweep
@@ -390,15 +400,15 @@ The last runs of ``tests/tb/run.sh`` on the RTL with LINE_ENTRIES 4:
      -
    * - ``test=commands``
      - pass
-     - 50,057
+     - 69,831
      -
    * - ``test=pools``
      - pass
-     - 75,239
+     - 125,470
      -
    * - ``test=purge``
      - pass
-     - 40,974
+     - 53,291
      -
    * - ``test=errors``
      - pass
@@ -421,12 +431,13 @@ The last runs of ``tests/tb/run.sh`` on the RTL with LINE_ENTRIES 4:
      - 46,733
      -
 
-Before the second round of ``test=ring``, the twelve runs took 12.9 s of
-wall time after a 12 s build. The ``test=ring`` row above is from sign-off's
-bench check of goral_chip with that round, in which the twelve runs take
-4.8 s of wall time together, three at a time, and 776,000 clk_core cycles.
-Most of it is ring traffic, at 7.3 us a frame, and ``test=ring`` alone takes
-1.3 s, mostly for its 512 configuration frames.
+These runs used the testbench with the parts added for the second mutant
+draw (see Mutants). The twelve runs took 11.8 s of wall time one after
+another, after a 14 s build, on a machine shared with other jobs, and
+858,000 clk_core cycles. Most of it is ring traffic, at 7.3 us a frame.
+``test=ring`` alone takes 2.8 s, mostly for its 512 configuration frames,
+and ``test=pools`` 1.6 s, of which the 1,300 cells that use every buffer
+line again take 50,000 cycles.
 
 Mutants
 -------
@@ -646,10 +657,9 @@ With the default seed:
    * - with it
      - 26 of 30
      - 16 of 20
-
-The same testbench with ``--seed 2`` catches 24 of 30 over all modules,
-below the bar, and 18 of 20 in control logic. Its survivors have not been
-analysed.
+   * - with the parts added for the second draw (below)
+     - 26 of 30
+     - 16 of 20
 
 The second round sends one cell through every path again after a core soft
 reset, and it catches two survivors:
@@ -735,6 +745,115 @@ of them can be seen at the pads:
        merged word (see mutant 22). Any load at offset 0 or 1 is
        overwritten by the one at offset 3, and the flag is first read at
        offset 4, when it moves to stage B.
+
+Second draw
+^^^^^^^^^^^
+
+A second seed draws another 30 and 20 mutants in goral_qe, with the same
+bars. You repeat it with::
+
+  signoff run signoff/goral_qe.toml --only lock,design,bench,mutants -j 3 --seed 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - All modules
+     - Control logic
+   * - with the second round of ``test=ring``
+     - 24 of 30
+     - 18 of 20
+   * - refused writes one at a time, a purge of a waiting cell, classes 1
+       and 2 in turn, every line used again
+     - 26 of 30
+     - 20 of 20
+
+Both bars are met with the second row. Its four new parts catch one
+survivor each:
+
+- Mutant 1 never takes the arm of a command that is always refused (a
+  write to a link word or to a path address above 0x8FF). The write still
+  answers 1, but engine ALARM bit 2 is no longer set. ``test=commands``
+  read bit 2 only after the refused relink and context writes had set it.
+  It now clears ALARM before each of the two writes and reads bit 2 after
+  each of them.
+- Mutant 17 clears bit 0 of the circuit held in the class head record one
+  cycle after the record is set. A purge of an odd circuit then leaves the
+  record in place, and the next dequeue of the class sends the purged cell.
+  The earlier purges of ``test=purge`` are of circuit 500, which is even,
+  and of circuit 503 after its class had already served it. The new part
+  sends one cell on circuit 505 into the empty class 3 just after a
+  class 3 turn, under a class 1 backlog with weight 100, and purges 505
+  while the cell waits. The bench checks that the purge acts before the
+  100 class 1 turns can have ended. With the mutant the purged cell
+  leaves.
+- Mutant 93 (control) makes the scheduler pick class 3 instead of class 1
+  after a class 2 turn when class 3 holds no path. The dequeue then reads
+  the path that class 3 held last and that path's head circuit. In the
+  earlier runs that circuit was idle, and the dequeue only cost an engine
+  slot. In ``test=commands`` circuit 300 leaves class 3 by its relink to a
+  class 2 path, so in the new last part the dequeue takes a queued cell of
+  300 and counts it in class 3. Run on the testbench that the check
+  builds, with ``+signoff_mutant=93``, cells of 300 leave twice or not at
+  all, and at idle OCCUPANCY[2] reads 3, OCCUPANCY[3] 2,045 and
+  COMMON_USE 2,013.
+- Mutant 108 (control) drops the link write that appends a returned line
+  to the free list. Lines are then popped along the links that circuits
+  left in them. This goes wrong only after every line has been popped
+  once since the last sweep, while cells of several circuits queue in
+  turn. ``test=pools`` had popped about 1,100 lines with one or two
+  circuits in each class, and the mutant survived. The new part sends
+  1,300 cells on eight circuits of one path, and with the mutant a line
+  that still holds a queued cell is taken again. Cells of circuits 213,
+  215 and 216 leave out of order.
+
+The other four survivors were read against the chip, and none of them can
+be seen at the pads. Two facts about the SRAM wrappers decide most of
+them. A wrapper enables the macro's read only when it does not write, so a
+write never changes the pin register. The macro applies its bit mask only
+to a write, and a write with mask 0 changes no bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Why no run sees it
+   * - 12
+     - ``phase == 2'd3`` stuck at 1 for ``link_append_write``
+     - The append of an enqueue writes the new line into the link word of
+       the circuit's old tail. With the mutant it writes in every cycle
+       that stage B holds the enqueue (offsets 5 to 8) and the link port is
+       free, not only at offset 7. The address (the tail in ``b_cw``) and
+       the data (``b_cell``) are the same in all four cycles, because the
+       reload of ``b_cw`` at offset 5 merges the write of the command
+       ahead, whose tail and depth the merge at offset 2 already had. The
+       old tail holds a queued cell, and no role reads its link word in
+       that window: a dequeue or a link word read uses the port in stage
+       B, which holds the enqueue, and the prefetch reads only free lines.
+   * - 23
+     - ``circuit_read_start`` true for every command, so the circuit
+       memory is read in phase 0 of every slot
+     - No other role uses the circuit port in phase 0. The extra read
+       reaches the pins at offset 2, where only a command other than a
+       dequeue loads them into ``a_cw``. The commands that did not read
+       before (register commands, path and link commands, empty slots)
+       never use ``a_cw``: they make no circuit write, and only a circuit
+       read answers with it. A dequeue takes its own read, made at
+       offset 3, from the pins at offset 5, a cycle before the extra read
+       of the next slot lands.
+   * - 26
+     - Bit 17 of ``circuit_mask`` set in the read branch
+     - The mask goes only to the macro's bit mask, which a read ignores.
+   * - 29
+     - The condition of the path unlink write stuck at 1 for
+       ``b_path_valid`` only
+     - The path memory gets a write in phase 2 of every slot, a phase that
+       belongs to this role alone, with ``b_path_mask`` unchanged. For a
+       command that writes no path word that mask is 0, so the write
+       changes no bit and the pins keep the last read. The merge at
+       offset 2 uses the same mask and leaves the word as it was.
 
 Coverage
 --------

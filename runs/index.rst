@@ -289,3 +289,23 @@ of each run is beside this table.
      - -
      - 0 markers, LVS pass
      - 622,468
+   * - flat_timing_liberty
+     - aac8680 (own timing checks on the platform's cell Liberty), on variant s5leaf
+     - both levels, flat
+     - own flat timing, clock report and latency again, no flow step
+     - +0.042 (was -0.126 on the kit's revision 0.1.4)
+     - 0.000
+     - +0.081 fast (was +0.045)
+     - -
+     - -
+     - -
+   * - goral_chip_area_recovery, s6rec
+     - 59af000 (make chip-recover) on a copy of s5leaf
+     - goral_chip
+     - recovery resizing on the extraction, stopped before detailed route
+     - +0.021 (flow's timer)
+     - 0.000
+     - +0.081 fast
+     - -
+     - -
+     - 0.3% of the design area less, 346 slew misses, rejected

@@ -653,9 +653,13 @@
     // Writes that are always refused, and a relink of the idle circuit
     expect_range(ENG_ACCEPT + 16'd3, 5, 5, "ACCEPT_COUNT[3] after the class change");
     expect_value(ENG_OCCUPANCY + 16'd1, 64'h7FF, 64'd0, "OCCUPANCY[1] after the class change");
+    expect_result(ENG_ALARM, 64'h4, 0, "clear of the engine ALARM");
+    expect_value(ENG_ALARM, 64'h4, 64'h0, "engine ALARM bit 2 after its clear");
     expect_result(ENG_LINK + 16'd5, 64'd7, 1, "write to a link word");
+    expect_value(ENG_ALARM, 64'h4, 64'h4, "engine ALARM bit 2 after the link word write");
+    expect_result(ENG_ALARM, 64'h4, 0, "clear of the engine ALARM");
     expect_result(ENG_PATH + 16'h100, 64'd0, 1, "write above the path addresses");
-    expect_value(ENG_ALARM, 64'h4, 64'h4, "engine ALARM refused-command bit");
+    expect_value(ENG_ALARM, 64'h4, 64'h4, "engine ALARM bit 2 after the write above the paths");
     expect_result(ENG_RELINK, (64'd32 << 16) | 64'(target), 0, "relink of an idle circuit");
     expect_value(ENG_CIRCUIT + 16'(target), (64'hFF << 42) | (64'd1 << 60) | (64'h7FF << 20), 64'd32 << 42,
                  "context after relink");
@@ -671,6 +675,25 @@
     check_cells_left(after, cells.size() - 1, "after relink");
     expect_range(ENG_ACCEPT + 16'd2, 6, 6, "ACCEPT_COUNT[2] after relink");
     expect_engine_idle("commands", 4'b1100, 1'b0);
+    run_checks();
+
+    // Classes 1 and 2 in turn, with class 3 empty. Path 30 was the last
+    // path of class 3, and its head circuit now queues in class 2.
+    setup_path(31, 1);
+    setup_circuit(target + 1, 31, 32);
+    ring_flush();
+    note("classes 1 and 2 in turn at 66 MHz, class 3 empty");
+    set_in_period(15.0);
+    after = cells.size();
+    for (int i = 0; i < 12; i++) begin
+      void'(queue_cell(target));
+      void'(queue_cell(target + 1));
+    end
+    mark(after, cells.size() - 1, 1, 1'b0);
+    drain();
+    check_cells_left(after, cells.size() - 1, "classes 1 and 2 in turn");
+    expect_range(ENG_ACCEPT + 16'd2, 18, 18, "ACCEPT_COUNT[2] after classes 1 and 2 in turn");
+    expect_engine_idle("classes 1 and 2 in turn", 4'b1110, 1'b1);
     run_checks();
     print_cycles();
   endtask
@@ -755,8 +778,25 @@
       mark(first, last, -1, 1'b1);
       check_admission(first, last, $sformatf("class %0d against S", c));
     end
-    progress_on = 1'b0;
     expect_engine_idle("against S", 4'b1110, 1'b1);
+    run_checks();
+
+    // Every buffer line used again, by eight class 1 circuits of one path in turn
+    post_pool(PARAM_G + 1, 512);
+    setup_path(43, 1);
+    for (int i = 0; i < 8; i++)
+      setup_circuit(210 + i, 43, 512);
+    ring_flush();
+    note("1300 cells on eight circuits of one path, G[1] 512");
+    first = cells.size();
+    for (int i = 0; i < 1300; i++)
+      void'(queue_cell(210 + i % 8));
+    last = cells.size() - 1;
+    mark(first, last, 1, 1'b0);
+    drain();
+    progress_on = 1'b0;
+    check_cells_left(first, last, "every line used again");
+    expect_engine_idle("every line used again", 4'b0010, 1'b1);
     run_checks();
     print_cycles();
   endtask
@@ -767,12 +807,15 @@
     int cbr_b = 501;
     int ubr = 502;
     int slow = 503;
+    int waiting = 505;
     int first;
     int second;
     int ticket;
     int index;
     int seen;
     realtime frame_end;
+    realtime purge_by;
+    realtime turn_by;
 
     start_run();
     setup_path(52, 1);
@@ -856,6 +899,41 @@
     mark(second, cells.size() - 1, 1, 1'b0);
     drain();
     check_cells_left(second, cells.size() - 1, "after relink of the purged circuit");
+
+    // A purge while the only cell of a class 3 circuit waits for its class.
+    // The cell joins the empty class 3 just after a class 3 turn, so class 1
+    // is served 100 times before class 3 comes again.
+    setup_circuit(waiting, 53, 64);
+    ring_flush();
+    set_in_period(15.0);
+    run_progress();
+    for (int i = 0; i < 30; i++)
+      void'(queue_cell(ubr));
+    start_feed('{ubr});
+    first = queue_cell(waiting);
+    mark(first, first, 1, 1'b0);
+    wait_cell_out(first, 200 * CELL_CYCLES);
+    check(cells[first].left == 1, "class 3 cell of circuit 505 did not leave under the class 1 backlog");
+    second = queue_cell(waiting);
+    mark(second, second, 0, 1'b0);
+    while (cells[second].t_last == 0.0)
+      @(posedge in_clk);
+    wait_core(DECIDE_CYCLES);
+    ticket = reg_post(ENG_PURGE, 64'(waiting));
+    ring_flush();
+
+    // The purge must act before class 3 can be served again
+    purge_by = ring_end_time[ticket] + (RING_BITS + RING_GAP) * ring_period;
+    turn_by = cells[first].t_launch + (100 - line_entries - 2) * CELL_CYCLES * core_period;
+    note($sformatf("purge of circuit 505 done by %0.1f us, class 3 served again from %0.1f us on",
+                   purge_by / 1000.0, turn_by / 1000.0));
+    check(purge_by < turn_by, "purge of circuit 505 may land after the next class 3 turn");
+    seen = out_log.size();
+    while (out_log.size() < seen + 115)
+      @(posedge clk_core);
+    feed_on = 1'b0;
+    drain();
+    progress_on = 1'b0;
     expect_engine_idle("purge", 4'b1011, 1'b0);
     run_checks();
     print_cycles();
