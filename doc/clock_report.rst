@@ -1,6 +1,6 @@
 .. Written by scripts/signoff/clock_report.py, do not edit.
 
-These tables were written by ``clock_report.py`` from goral_chip variant s5leaf (sign-off run goral_chip of 2026-12-25 12:14) and goral_qe variant base (sign-off run goral_qe of 2026-12-25 09:51) at commit 835cda70bc4a with uncommitted changes, with extracted parasitics. Insertion is counted from the clk_core pad. The effective arrival of an SRAM adds its internal clock delay, and goral_qe's registers are placed at its clock pin's arrival plus the clock tree delays of its Liberty view. The limits are 3.5 ns of insertion and a 0.6 ns window.
+These tables were written by ``clock_report.py`` from goral_chip variant base (sign-off run goral_chip of 2026-12-25 15:45) and goral_qe variant base (sign-off run goral_qe of 2026-12-25 14:43) at commit aac868022911, with extracted parasitics. Insertion is counted from the clk_core pad. The effective arrival of an SRAM adds its internal clock delay, and goral_qe's registers are placed at its clock pin's arrival plus the clock tree delays of its Liberty view. The limits are 3.5 ns of insertion and a 0.6 ns window.
 
 .. list-table:: clk_core sinks at slow_1p08V_125C (ns)
    :header-rows: 1
@@ -15,214 +15,214 @@ These tables were written by ``clock_report.py`` from goral_chip variant s5leaf 
      - Result
    * - buffer control
      - 28
-     - 3.069
-     - 3.615
-     - 3.069
-     - 3.615
-     - 0.546
+     - 3.044
+     - 3.588
+     - 3.044
+     - 3.588
+     - 0.545
      - fail
    * - clock and reset
      - 9
-     - 3.018
-     - 3.061
-     - 3.018
-     - 3.061
-     - 0.044
+     - 2.993
+     - 3.038
+     - 2.993
+     - 3.038
+     - 0.045
      - pass
    * - control ring
      - 438
-     - 3.002
-     - 3.877
-     - 3.002
-     - 3.877
-     - 0.875
+     - 2.977
+     - 3.848
+     - 2.977
+     - 3.848
+     - 0.871
      - fail
    * - egress
      - 126
-     - 2.294
-     - 3.201
-     - 2.294
-     - 3.201
-     - 0.908
+     - 2.275
+     - 3.176
+     - 2.275
+     - 3.176
+     - 0.900
      - fail
    * - ingress
      - 167
-     - 2.906
-     - 3.074
-     - 2.906
-     - 3.074
-     - 0.167
+     - 2.883
+     - 3.048
+     - 2.883
+     - 3.048
+     - 0.165
      - pass
    * - line slice 0
      - 552
-     - 3.052
-     - 3.653
-     - 3.052
-     - 3.653
-     - 0.602
+     - 3.026
+     - 3.622
+     - 3.026
+     - 3.622
+     - 0.596
      - fail
    * - line slice 1
      - 552
-     - 3.050
-     - 3.349
-     - 3.050
-     - 3.349
-     - 0.300
+     - 3.025
+     - 3.324
+     - 3.025
+     - 3.324
+     - 0.299
      - pass
    * - line slice 2
      - 552
-     - 2.904
-     - 3.654
-     - 2.904
-     - 3.654
-     - 0.749
+     - 2.882
+     - 3.622
+     - 2.882
+     - 3.622
+     - 0.741
      - fail
    * - line slice 3
      - 552
-     - 2.944
-     - 3.303
-     - 2.944
-     - 3.303
-     - 0.359
+     - 2.920
+     - 3.271
+     - 2.920
+     - 3.271
+     - 0.351
      - pass
    * - line slice 4
      - 552
-     - 2.930
-     - 3.726
-     - 2.930
-     - 3.726
-     - 0.796
+     - 2.907
+     - 3.697
+     - 2.907
+     - 3.697
+     - 0.790
      - fail
    * - line slice 5
      - 552
-     - 2.930
-     - 3.222
-     - 2.930
-     - 3.222
-     - 0.291
+     - 2.906
+     - 3.189
+     - 2.906
+     - 3.189
+     - 0.282
      - pass
    * - line slice 6
      - 552
-     - 2.933
-     - 3.229
-     - 2.933
-     - 3.229
-     - 0.296
+     - 2.910
+     - 3.197
+     - 2.910
+     - 3.197
+     - 0.287
      - pass
    * - out_clk pad
      - 1
-     - 2.877
-     - 2.877
-     - 2.877
-     - 2.877
+     - 2.857
+     - 2.857
+     - 2.857
+     - 2.857
      - 0.000
      - pass
    * - scan lockup latches
      - 4
-     - 3.027
-     - 3.597
-     - 3.027
-     - 3.597
-     - 0.570
+     - 3.001
+     - 3.570
+     - 3.001
+     - 3.570
+     - 0.569
      - fail
    * - goral_qe clock pin
      - 1
-     - 1.959
-     - 1.959
-     - 1.959
-     - 1.959
+     - 1.945
+     - 1.945
+     - 1.945
+     - 1.945
      -
      - pass
    * - goral_qe registers
      - 2067
-     - 2.076
-     - 2.832
-     - 2.076
-     - 2.832
+     - 2.062
+     - 2.819
+     - 2.062
+     - 2.819
      - 0.757
      - fail
    * - SRAM g_slice[0].u_slice/u_sram/u_macro
      - 1
-     - 2.188
-     - 2.188
-     - 3.037
-     - 3.037
+     - 2.175
+     - 2.175
+     - 3.024
+     - 3.024
      - 0.000
      - pass
    * - SRAM g_slice[1].u_slice/u_sram/u_macro
      - 1
-     - 2.088
-     - 2.088
-     - 2.937
-     - 2.937
+     - 2.076
+     - 2.076
+     - 2.925
+     - 2.925
      - 0.000
      - pass
    * - SRAM g_slice[2].u_slice/u_sram/u_macro
      - 1
-     - 2.180
-     - 2.180
-     - 3.028
-     - 3.028
+     - 2.167
+     - 2.167
+     - 3.015
+     - 3.015
      - 0.000
      - pass
    * - SRAM g_slice[3].u_slice/u_sram/u_macro
      - 1
-     - 2.201
-     - 2.201
-     - 3.050
-     - 3.050
+     - 2.189
+     - 2.189
+     - 3.037
+     - 3.037
      - 0.000
      - pass
    * - SRAM g_slice[4].u_slice/u_sram/u_macro
      - 1
-     - 2.271
-     - 2.271
-     - 3.120
-     - 3.120
+     - 2.256
+     - 2.256
+     - 3.105
+     - 3.105
      - 0.000
      - pass
    * - SRAM g_slice[5].u_slice/u_sram/u_macro
      - 1
-     - 2.265
-     - 2.265
-     - 3.114
-     - 3.114
+     - 2.249
+     - 2.249
+     - 3.098
+     - 3.098
      - 0.000
      - pass
    * - SRAM g_slice[6].u_slice/u_sram/u_macro
      - 1
-     - 2.286
-     - 2.286
-     - 3.135
-     - 3.135
+     - 2.271
+     - 2.271
+     - 3.120
+     - 3.120
      - 0.000
      - pass
    * - SRAM u_qe/u_circuit_ram/u_macro
      - 1
-     - 2.569
-     - 2.569
-     - 3.417
-     - 3.417
+     - 2.546
+     - 2.546
+     - 3.395
+     - 3.395
      - 0.000
      - pass
    * - SRAM u_qe/u_link_ram/u_macro
      - 1
-     - 2.416
-     - 2.416
-     - 3.265
-     - 3.265
+     - 2.394
+     - 2.394
+     - 3.243
+     - 3.243
      - 0.000
      - pass
    * - SRAM u_qe/u_path_ram/u_macro
      - 1
-     - 2.417
-     - 2.417
-     - 3.266
-     - 3.266
+     - 2.396
+     - 2.396
+     - 3.244
+     - 3.244
      - 0.000
      - pass
 
-At slow_1p08V_125C the effective arrivals span 2.076 to 3.877 ns, a window of 1.801 ns (over the 0.6 ns limit), from u_qe/clk_core + min_clock_tree_path to u_control_ring/u_registers/result_data[6]$_DFFE_PN0P_/CLK. goral_qe's clock pin is reached at 1.959 ns.
+At slow_1p08V_125C the effective arrivals span 2.062 to 3.848 ns, a window of 1.786 ns (over the 0.6 ns limit), from u_qe/clk_core + min_clock_tree_path to u_control_ring/u_registers/result_data[6]$_DFFE_PN0P_/CLK. goral_qe's clock pin is reached at 1.945 ns.
 
 .. list-table:: clk_core sinks at fast_1p32V_m40C (ns)
    :header-rows: 1
@@ -237,212 +237,212 @@ At slow_1p08V_125C the effective arrivals span 2.076 to 3.877 ns, a window of 1.
      - Result
    * - buffer control
      - 28
-     - 1.363
-     - 1.690
-     - 1.363
-     - 1.690
-     - 0.327
+     - 1.346
+     - 1.675
+     - 1.346
+     - 1.675
+     - 0.329
      - pass
    * - clock and reset
      - 9
-     - 1.340
-     - 1.376
-     - 1.340
-     - 1.376
-     - 0.036
+     - 1.324
+     - 1.359
+     - 1.324
+     - 1.359
+     - 0.035
      - pass
    * - control ring
      - 438
-     - 1.333
-     - 1.874
-     - 1.333
-     - 1.874
-     - 0.540
+     - 1.316
+     - 1.851
+     - 1.316
+     - 1.851
+     - 0.535
      - pass
    * - egress
      - 126
-     - 1.026
-     - 1.442
-     - 1.026
-     - 1.442
-     - 0.415
+     - 1.014
+     - 1.423
+     - 1.014
+     - 1.423
+     - 0.409
      - pass
    * - ingress
      - 167
-     - 1.290
-     - 1.369
-     - 1.290
-     - 1.369
-     - 0.079
+     - 1.274
+     - 1.351
+     - 1.274
+     - 1.351
+     - 0.077
      - pass
    * - line slice 0
      - 552
-     - 1.352
-     - 1.717
-     - 1.352
-     - 1.717
-     - 0.365
+     - 1.336
+     - 1.695
+     - 1.336
+     - 1.695
+     - 0.359
      - pass
    * - line slice 1
      - 552
-     - 1.356
-     - 1.538
-     - 1.356
-     - 1.538
-     - 0.182
+     - 1.339
+     - 1.516
+     - 1.339
+     - 1.516
+     - 0.177
      - pass
    * - line slice 2
      - 552
-     - 1.288
-     - 1.718
-     - 1.288
-     - 1.718
-     - 0.429
+     - 1.273
+     - 1.695
+     - 1.273
+     - 1.695
+     - 0.422
      - pass
    * - line slice 3
      - 552
-     - 1.308
-     - 1.530
-     - 1.308
-     - 1.530
-     - 0.222
+     - 1.292
+     - 1.507
+     - 1.292
+     - 1.507
+     - 0.215
      - pass
    * - line slice 4
      - 552
-     - 1.299
-     - 1.783
-     - 1.299
-     - 1.783
-     - 0.483
+     - 1.284
+     - 1.761
+     - 1.284
+     - 1.761
+     - 0.478
      - pass
    * - line slice 5
      - 552
-     - 1.301
-     - 1.431
-     - 1.301
-     - 1.431
-     - 0.130
+     - 1.285
+     - 1.409
+     - 1.285
+     - 1.409
+     - 0.124
      - pass
    * - line slice 6
      - 552
-     - 1.304
-     - 1.416
-     - 1.304
-     - 1.416
-     - 0.112
+     - 1.288
+     - 1.395
+     - 1.288
+     - 1.395
+     - 0.108
      - pass
    * - out_clk pad
      - 1
-     - 1.274
-     - 1.274
-     - 1.274
-     - 1.274
+     - 1.260
+     - 1.260
+     - 1.260
+     - 1.260
      - 0.000
      - pass
    * - scan lockup latches
      - 4
-     - 1.355
-     - 1.697
-     - 1.355
-     - 1.697
-     - 0.341
+     - 1.337
+     - 1.677
+     - 1.337
+     - 1.677
+     - 0.339
      - pass
    * - goral_qe clock pin
      - 1
-     - 0.859
-     - 0.859
-     - 0.859
-     - 0.859
+     - 0.850
+     - 0.850
+     - 0.850
+     - 0.850
      -
      - pass
    * - goral_qe registers
      - 2067
-     - 0.921
-     - 1.323
-     - 0.921
-     - 1.323
+     - 0.913
+     - 1.314
+     - 0.913
+     - 1.314
      - 0.402
      - pass
    * - SRAM g_slice[0].u_slice/u_sram/u_macro
      - 1
-     - 0.913
-     - 0.913
-     - 1.254
-     - 1.254
+     - 0.906
+     - 0.906
+     - 1.247
+     - 1.247
      - 0.000
      - pass
    * - SRAM g_slice[1].u_slice/u_sram/u_macro
      - 1
-     - 0.872
-     - 0.872
-     - 1.213
-     - 1.213
+     - 0.865
+     - 0.865
+     - 1.206
+     - 1.206
      - 0.000
      - pass
    * - SRAM g_slice[2].u_slice/u_sram/u_macro
      - 1
-     - 0.913
-     - 0.913
-     - 1.254
-     - 1.254
+     - 0.906
+     - 0.906
+     - 1.247
+     - 1.247
      - 0.000
      - pass
    * - SRAM g_slice[3].u_slice/u_sram/u_macro
      - 1
-     - 0.919
-     - 0.919
-     - 1.260
-     - 1.260
+     - 0.912
+     - 0.912
+     - 1.253
+     - 1.253
      - 0.000
      - pass
    * - SRAM g_slice[4].u_slice/u_sram/u_macro
      - 1
-     - 0.975
-     - 0.975
-     - 1.316
-     - 1.316
+     - 0.965
+     - 0.965
+     - 1.306
+     - 1.306
      - 0.000
      - pass
    * - SRAM g_slice[5].u_slice/u_sram/u_macro
      - 1
-     - 0.978
-     - 0.978
-     - 1.319
-     - 1.319
+     - 0.968
+     - 0.968
+     - 1.309
+     - 1.309
      - 0.000
      - pass
    * - SRAM g_slice[6].u_slice/u_sram/u_macro
      - 1
-     - 0.985
-     - 0.985
-     - 1.326
-     - 1.326
+     - 0.975
+     - 0.975
+     - 1.316
+     - 1.316
      - 0.000
      - pass
    * - SRAM u_qe/u_circuit_ram/u_macro
      - 1
-     - 1.100
-     - 1.100
-     - 1.441
-     - 1.441
+     - 1.086
+     - 1.086
+     - 1.427
+     - 1.427
      - 0.000
      - pass
    * - SRAM u_qe/u_link_ram/u_macro
      - 1
-     - 1.029
-     - 1.029
-     - 1.370
-     - 1.370
+     - 1.017
+     - 1.017
+     - 1.358
+     - 1.358
      - 0.000
      - pass
    * - SRAM u_qe/u_path_ram/u_macro
      - 1
-     - 1.032
-     - 1.032
-     - 1.373
-     - 1.373
+     - 1.019
+     - 1.019
+     - 1.360
+     - 1.360
      - 0.000
      - pass
 
-At fast_1p32V_m40C the effective arrivals span 0.921 to 1.874 ns, a window of 0.952 ns (over the 0.6 ns limit), from u_qe/clk_core + min_clock_tree_path to u_control_ring/u_registers/result_data[6]$_DFFE_PN0P_/CLK. goral_qe's clock pin is reached at 0.859 ns.
+At fast_1p32V_m40C the effective arrivals span 0.913 to 1.851 ns, a window of 0.938 ns (over the 0.6 ns limit), from u_qe/clk_core + min_clock_tree_path to u_control_ring/u_registers/result_data[6]$_DFFE_PN0P_/CLK. goral_qe's clock pin is reached at 0.850 ns.
 

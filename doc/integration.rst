@@ -96,10 +96,11 @@ fewer connected pins through the abstract than in the netlist. The eight
 sessions take about 2 minutes, and the table is written to
 build/views_dev/compare/summary.txt.
 
-In the run on goral_chip eco2 and goral_qe base, the whole chip's worst
-setup and hold slack were the same in both sessions in every mode and corner.
-At the boundary the model differed from the netlist by the amounts below
-(model minus netlist, so a positive figure is optimistic).
+In the third clean build (runs/clean_build_3.rst, commit aac8680, both
+sessions on the platform's cell Liberty), the whole chip's worst setup and
+hold slack were the same in both sessions in every mode and corner. At the
+boundary the model differed from the netlist by the amounts below (model
+minus netlist, so a positive figure is optimistic).
 
 .. list-table:: Boundary slack, model minus netlist (ns)
    :header-rows: 1
@@ -110,30 +111,30 @@ At the boundary the model differed from the netlist by the amounts below
      - Out of goral_qe, setup
      - Out of goral_qe, hold
    * - func, slow
-     - +0.306
-     - -0.020
-     - -0.136
-     - +0.147
+     - +0.207
+     - +0.054
+     - -0.157
+     - +0.115
    * - scan, slow
-     - +0.206
-     - -0.020
-     - -0.158
-     - +0.147
+     - +0.207
+     - +0.054
+     - -0.150
+     - +0.115
    * - func, fast
-     - +0.121
-     - +0.010
-     - -0.056
-     - +0.076
+     - +0.123
+     - +0.041
+     - -0.063
+     - +0.047
    * - scan, fast
-     - +0.097
-     - +0.010
-     - -0.065
-     - +0.076
+     - +0.090
+     - +0.041
+     - -0.063
+     - +0.047
 
-In the netlist session of that run the worst boundary slacks were 5.209 ns
-setup into goral_qe (func, slow) and 0.058 ns hold out of it (func, fast). The model is up to 0.147 ns optimistic on hold out of
-goral_qe, so judge hold at the boundary on the netlists. The cause of the
-difference was not analysed.
+In the netlist session the worst boundary slacks were 5.109 ns setup into
+goral_qe (func, slow) and 0.104 ns hold out of it (func, fast). The model is
+up to 0.115 ns optimistic on hold out of goral_qe, so judge hold at the
+boundary on the netlists. The cause of the difference was not analysed.
 
 Pads and board timing
 ---------------------
@@ -164,8 +165,8 @@ receivers. Each side of the ring has one pad each of IOVDD, VDD, VSS and
 IOVSS at positions 11 to 14. Bond all 16 and decouple each pair at its
 leads.
 
-The figures below come from the second clean build (runs/clean_build_2.rst),
-and release 1.0 read the same, with the activity of the testbench's sustained workload on the final
+The figures below come from the third clean build (runs/clean_build_3.rst),
+with the activity of the testbench's sustained workload on the final
 netlists, at the slow corner. The typical and fast corners and the IOVDD
 supply were not analyzed.
 
@@ -176,14 +177,14 @@ supply were not analyzed.
      - goral_chip (with goral_qe)
      - goral_qe
    * - VDD power, workload
-     - 99.6 mW
-     - 15.3 mW
+     - 99.2 mW
+     - 15.1 mW
    * - Static drop on VDD, of 1.08 V
-     - 1.056% (limit 2.0%)
-     - 0.511% (limit 1.0%)
+     - 1.046% (limit 2.0%)
+     - 0.506% (limit 1.0%)
    * - Static drop on VSS, of 1.08 V
-     - 0.690% (limit 2.0%)
-     - 0.084% (limit 1.0%)
+     - 0.684% (limit 2.0%)
+     - 0.083% (limit 1.0%)
 
 Reset
 -----
@@ -389,15 +390,15 @@ Clock report
 
 The clock per sink group, at the slow and fast corners, is in the clock
 report page (clock_report.rst), which ``scripts/signoff/clock_report.py``
-generated from goral_chip variant s5leaf of the second clean build. The
+generated from the third clean build (runs/clean_build_3.rst). The
 insertion limit is 3.5 ns and the window limit 0.6 ns. Both are missed
 (see Open items).
 
 Open items
 ----------
 
-These items of the sign-off pending list stand for goral_chip variant
-s5leaf and goral_qe of the second clean build (runs/clean_build_2.rst).
+These items of the sign-off pending list stand for both levels of the
+third clean build (runs/clean_build_3.rst, commit aac8680).
 Where sign-off cannot judge an item, the figure is the one that stands in
 for it.
 
@@ -408,15 +409,10 @@ for it.
      - Figure
      - What it means for you
    * - Clock insertion and window
-     - insertion 3.877 ns at the slow corner and 1.874 ns at the fast
-       corner, window 1.801 ns slow and 0.952 ns fast (limits 3.5 ns and
+     - insertion 3.848 ns at the slow corner and 1.851 ns at the fast
+       corner, window 1.786 ns slow and 0.938 ns fast (limits 3.5 ns and
        0.6 ns).
      - Setup and hold pass at every corner in both modes at sign-off.
-   * - Flat timing
-     - func setup -0.126 ns at the slow corner at one endpoint (the egress
-       fill entry to slice 2's word select) when both levels are timed flat
-       by the project's script; sign-off passes it.
-     - None at the board. The path is internal to the core.
    * - Gate-level simulation
      - Sign-off's zero-delay run of the flat netlist fails on the gated
        clocks of the line slices. The project's gate-level runs with 50 ps
@@ -424,5 +420,5 @@ for it.
      - None.
    * - Power and IR drop
      - Sign-off's power and IR checks take their activity from that run and
-       fail with it. The project's full-load script stands in: 99.6 mW at the slow corner for the chip with goral_qe's 15.3 mW, static drop 1.056% on VDD and 0.690% on VSS (goral_chip) and 0.511% and 0.084% (goral_qe) of 1.08 V.
+       fail with it. The project's full-load script stands in: 99.2 mW at the slow corner for the chip with goral_qe's 15.1 mW, static drop 1.046% on VDD and 0.684% on VSS (goral_chip) and 0.506% and 0.083% (goral_qe) of 1.08 V.
      - Use these figures for the supply design.

@@ -802,11 +802,9 @@ failing on bad inputs.
 Results
 -------
 
-The checks last ran in the second clean build (runs/clean_build_2.rst).
-``make signoff`` at commit 8a65eab ran them all on its databases (variant
-base). Flat timing, the clock report, latency, utilization and hold buffers
-then ran again on goral_chip variant s5leaf, the same routed chip finished
-with the clock leaf stage of commit 1fc3fb4, with its sign-off SPEF.
+The checks last ran in the third clean build (runs/clean_build_3.rst):
+``make signoff`` on a clean checkout of commit aac8680, on its own
+databases.
 
 .. list-table::
    :header-rows: 1
@@ -814,39 +812,38 @@ with the clock leaf stage of commit 1fc3fb4, with its sign-off SPEF.
    * - Check
      - Result
      - Figures
-   * - flat timing (s5leaf)
+   * - flat timing
+     - pass
+     - func setup +0.042 ns slow, +4.593 ns fast; hold +0.253 ns slow,
+       +0.081 ns fast; scan setup +17.427 ns slow
+   * - clock report
      - fail
-     - func setup -0.126 ns at the slow corner at 1 endpoint, the egress
-       fill entry to slice 2's word select, which sign-off passes; hold
-       +0.209 ns slow, +0.045 ns fast; scan mode met (base: -0.098 ns)
-   * - clock report (s5leaf)
-     - fail
-     - insertion 3.877 ns slow (control ring), 1.874 ns fast; window
-       1.801 ns slow, 0.952 ns fast (base: 3.890, 1.879, 1.816, 0.958)
-   * - latency (s5leaf)
+     - insertion 3.848 ns slow (control ring), 1.851 ns fast; window
+       1.786 ns slow, 0.938 ns fast
+   * - latency
      - pass
      - 21 cycles at both corners (limit 24)
-   * - utilization (s5leaf)
+   * - utilization
      - pass
      - 52.6% placed, 55.7% routed (reported)
-   * - hold buffers (s5leaf)
+   * - hold buffers
      - pass
      - 2.55% goral_chip, 0.61% goral_qe
-   * - gate-level runs (base)
+   * - gate-level runs
      - pass
      - 24 of 24
-   * - four-state (base)
+   * - four-state
      - pass
      - 19 of 19
-   * - scan shift (base)
+   * - scan shift
      - pass
      - 8 chains, 7,243 flops
-   * - power (base)
+   * - power
      - pass
-     - 99.58 mW, VDD 1.056%, VSS 0.690% (chip); 15.25 mW, VDD 0.511%,
-       VSS 0.084% (goral_qe)
-   * - area report (base)
+     - 99.23 mW, VDD 1.046%, VSS 0.684% (chip); 15.14 mW, VDD 0.506%,
+       VSS 0.083% (goral_qe)
+   * - area report
      - pass
-     - 52.26% at the floorplan and 55.67% routed
+     - 52.26% at the floorplan and 55.68% routed
 
 The misses stand in signoff/pending under the names of the checks.

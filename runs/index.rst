@@ -309,3 +309,23 @@ of each run is beside this table.
      - -
      - -
      - 0.3% of the design area less, 346 slew misses, rejected
+   * - clean_build_3, goral_qe
+     - aac8680 (make signoff on a clean checkout)
+     - goral_qe
+     - whole flow and sign-off with --record: SIGNOFF PASS, 28 passed; --release PASS, 29 passed
+     - +0.394
+     - 0.000
+     - +0.098 fast
+     - -
+     - 0 markers, LVS pass
+     - 275,246
+   * - clean_build_3, goral_chip
+     - aac8680 (make signoff on a clean checkout)
+     - goral_chip
+     - whole flow with clock leaf stage and two repair rounds, GDS, sign-off with --record: SIGNOFF OPEN, 27 passed, open gatesim, power, ir (tool faults); own checks all pass but the clock report
+     - +0.042
+     - 0.000
+     - +0.081 fast
+     - -
+     - 0 markers, LVS pass
+     - 622,468

@@ -10,82 +10,90 @@ admits or discards each cell against its pools, and schedules the egress.
 The core clock is 103.68 MHz, and each bus carries 3.70 million cells per
 second.
 
-![Routed goral_chip, variant s5leaf of the second clean build](runs/clean_build_2.png)
+![Routed goral_chip of the third clean build](runs/clean_build_3.png)
 
-The picture shows goral_chip as routed in the second clean build
-(runs/clean_build_2.rst): the seven line-slice SRAMs in three rows, goral_qe
+The picture shows goral_chip as routed in the third clean build
+(runs/clean_build_3.rst): the seven line-slice SRAMs in three rows, goral_qe
 in the north-east, and the 96 pads.
 
 ## Status
 
 The design is not signed off: goral_qe reads SIGNOFF PASS, and goral_chip
-reads SIGNOFF OPEN, 27 passed, with only faults of the sign-off command left open. The
-figures below come from the second clean build (runs/clean_build_2.rst):
-`make signoff` on a clean checkout of commit 8a65eab, and then, on that
-build's databases, goral_qe signed off again at commit 1fc3fb4 (whose
-testbench catches two more of its mutants) and goral_chip variant s5leaf,
-the build's routed chip finished with the flow of commit 1fc3fb4 (clock
-leaf repeaters, then the two rounds of the routed repair). The layout
-picture above is s5leaf.
+reads SIGNOFF OPEN, 27 passed, with only faults of the sign-off command left
+open. Every figure below comes from the third clean build
+(runs/clean_build_3.rst): `make signoff` on a clean checkout of commit
+aac8680, in 4 h 4 min, which built both levels, signed off goral_qe and
+then goral_chip, and ran the project's own checks on the same databases.
+`make views` then ran on those databases.
 
 - goral_qe: SIGNOFF PASS, 28 checks passed; with `--release`, SIGNOFF
-  PASS, 29 passed (commit 1fc3fb4). In the build at commit 8a65eab it read
-  SIGNOFF OPEN, 27 passed, open at its mutant check (25 of 30 caught over
-  all modules, against 85%).
-- goral_chip, variant s5leaf: SIGNOFF OPEN, 27 checks passed; open only gatesim, power and ir, on faults of the command, each with its stand-in below. Setup and hold in both modes at every corner, clock-pin slew (142 ps at the typical corner), the electrical limits, the power grid, DRC (0 markers), LVS and levels pass.
-- goral_chip, the build's own chip (variant base, commit 8a65eab): SIGNOFF
-  OPEN, 25 passed; open: gatesim, power and ir (faults of the command), 10
-  clock pins at up to 506 ps at the typical corner, and levels (goral_qe's
-  report of that build was open).
+  PASS, 29 passed.
+- goral_chip: SIGNOFF OPEN, 27 checks passed; open only gatesim, power and
+  ir, on faults of the command, each with its stand-in below. Setup and hold
+  in both modes at every corner, clock-pin slew (142 ps at the typical
+  corner), the electrical limits, the power grid, DRC (0 markers), LVS and
+  levels pass.
+- The project's own checks: all pass but the clock report.
 
-Closed: setup and hold in both modes at every corner, clock-pin slew, the
-electrical limits, placement, routing, DRC, LVS, antennas, extraction,
-crossings, the power grid, utilization of the placed chip, latency, the
-hold-buffer area, the scan chains, and full-load power and static drop by
-the project's own script. Open, each in signoff/pending with its figure:
+Closed: setup and hold in both modes at every corner, flat timing of both
+levels, clock-pin slew, the electrical limits, placement, routing, DRC, LVS,
+antennas, extraction, crossings, the power grid, utilization of the placed
+chip, latency, the hold-buffer area, the scan chains, and full-load power
+and static drop by the project's own script. Open, each in signoff/pending
+with its figure:
 
-- clock insertion and window (the project's clock report): insertion 3.877
-  ns at the slow corner and 1.874 ns at the fast corner, window 1.801 ns
-  slow and 0.952 ns fast, against 3.5 ns and 0.6 ns. Three attempts missed
+- clock insertion and window (the project's clock report): insertion 3.848
+  ns at the slow corner and 1.851 ns at the fast corner, window 1.786 ns
+  slow and 0.938 ns fast, against 3.5 ns and 0.6 ns. Three attempts missed
   them: the tree with taps and branch balance (eco2), drivers moved to their
   loads and the balance on the global route (release 1.0), and a
   leaf-by-leaf balance of the free register tree, which made it worse and
   was dropped (runs/goral_chip_closure_trial.rst). What limits them is the
   register tree's own spread, with its latest leaves round goral_qe;
-- flat timing of both levels: func setup -0.126 ns at the slow corner at one
-  endpoint (the egress fill entry to slice 2's word select), which sign-off
-  passes by 0.042 ns; the two timers differ in the stage delays along this 20-level
-  path with two long wires across the chip;
 - the faults of the sign-off command below, each with its stand-in.
 
-The hand-off views (`make views`) were not built again from the second
-clean build; those of release 1.0 are described below.
+Weaknesses that stay:
+
+- The chip's worst setup path (the egress fill entry to slice 2's word
+  select, +0.042 ns) has less margin than the difference between the two
+  revisions of the cell Liberty on this machine. The flow and sign-off
+  read the platform's revision 0.1.3; with the kit's revision 0.1.4 the same
+  routed chip reads -0.126 ns on that path and +0.045 ns of hold at the
+  fast corner (runs/flat_timing_liberty.rst).
+- Area recovery after routing was tried and rejected: it saved 0.3% of the
+  design area and broke the slew limit on about 300 nets
+  (runs/goral_chip_area_recovery.rst). The tree, repair and hold buffers
+  still add 26% to the cell area of the floorplan.
 
 | Target | Limit | Slow corner | Fast corner | Source | State |
 |---|---|---|---|---|---|
-| goral_qe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; --release PASS, 29 passed | | goral_qe at 1fc3fb4 | met |
-| goral_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open gatesim, power, ir (tool faults) | | s5leaf | open on tool faults |
+| goral_qe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; --release PASS, 29 passed | | sign-off | met |
+| goral_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open gatesim, power, ir (tool faults) | | sign-off | open on tool faults |
 | goral_qe setup and hold, func and scan | 0 ns | setup +0.394, hold +0.345 | setup +2.367, hold +0.098 | goral_qe sign-off | met |
-| goral_chip setup, func and scan | 0 ns | +0.042 (func), +17.427 (scan) | +4.590 (func) | s5leaf sign-off | met |
-| goral_chip hold, func and scan | 0 ns | +0.253 | +0.081 | s5leaf sign-off | met |
-| Clock-pin slew, typical corner | 150 ps | 0 pins over | | s5leaf sign-off | met |
-| Flat timing, both levels, both modes | 0 ns | func setup -0.126 at 1 endpoint, hold +0.209 | setup +4.590, hold +0.045 | own flat timing on s5leaf | open at one endpoint |
-| Clock insertion, from the clk_core pad | 3.5 ns | 3.877 | 1.874 | own clock report on s5leaf | open |
-| Clock window over all sink groups | 0.6 ns | 1.801 | 0.952 | own clock report on s5leaf | open |
-| Hold-buffer area | under 10% | 2.55% goral_chip, 0.61% goral_qe | | own hold-buffer script on s5leaf | met |
-| CBR latency | 24 cycles | 21 cycles | 21 cycles | own latency script on s5leaf; 20 in the RTL bench | met |
+| goral_chip setup, func and scan | 0 ns | +0.042 (func), +17.427 (scan) | +4.590 (func) | goral_chip sign-off | met |
+| goral_chip hold, func and scan | 0 ns | +0.253 | +0.081 | goral_chip sign-off | met |
+| Clock-pin slew, typical corner | 150 ps | 142 ps, none over | | goral_chip sign-off | met |
+| Flat timing, both levels, both modes | 0 ns | setup +0.042, hold +0.253 | setup +4.593, hold +0.081 | own flat timing | met |
+| Clock insertion, from the clk_core pad | 3.5 ns | 3.848 | 1.851 | own clock report | open |
+| Clock window over all sink groups | 0.6 ns | 1.786 | 0.938 | own clock report | open |
+| Hold-buffer area | under 10% | 2.55% goral_chip, 0.61% goral_qe | | own hold-buffer script | met |
+| CBR latency | 24 cycles | 21 cycles | 21 cycles | own latency script; 20 in the RTL bench | met |
 | Ingress and egress rate | 3.70 cells/us | 3.7029 and 3.7029 | | bench figures | met in RTL |
-| Static IR drop, full load | 2.0% chip, 1.0% goral_qe | 1.056% VDD, 0.690% VSS (goral_chip); 0.511%, 0.084% (goral_qe) | | own power script on base (goral_qe sign-off: 0.073%) | met by the stand-in |
-| Power, full load | | 99.6 mW at the slow corner for the chip with goral_qe's 15.3 mW, static drop 1.056% on VDD and 0.690% on VSS (goral_chip) and 0.511% and 0.084% (goral_qe) of 1.08 V | | own power script on base | reported |
+| Static IR drop, full load | 2.0% chip, 1.0% goral_qe | 1.046% VDD, 0.684% VSS (goral_chip); 0.506%, 0.083% (goral_qe) | | own power script (goral_qe sign-off: 0.073%) | met by the stand-in |
+| Power, full load | | 99.2 mW for the chip with goral_qe's 15.1 mW | | own power script | reported |
 | Cells, both levels | about 30,000 | 17,081 goral_chip and 14,534 goral_qe after synthesis | | sign-off figures | met |
-| Utilization | 52% | 52.6% placed, 55.7% routed (reported) | | own utilization script on s5leaf | met |
+| Utilization | 52% | 52.6% placed, 55.7% routed (reported) | | own utilization script | met |
 | DRC and LVS | no marker | 0 DRC markers and LVS pass at both levels | | sign-off | met |
-| Gate-level runs | every run passes | 24 of 24 on the synthesized and final netlists | | own gate-level runs on base; sign-off's check fails on its own race | met by the stand-in |
-| Scan | eight chains | 8 chains of 863, 862, 863, 863, 862, 863, 1,034 and 1,033 flops (7,243), shifted on both final databases | | own scan shift simulation on base | met |
-| Four-state reset run | no unknown control output | 19 of 19 | | own four-state run on base | met |
-| Coverage | 90% | 98.9% lines, 98.2% branches | | sign-off coverage, in CI | met |
+| Gate-level runs | every run passes | 24 of 24 on the synthesized and final netlists | | own gate-level runs; sign-off's check fails on its own race | met by the stand-in |
+| Scan | eight chains | 8 chains of 863, 862, 863, 863, 862, 863, 1,034 and 1,033 flops (7,243), shifted on both final databases | | own scan shift simulation | met |
+| Four-state reset run | no unknown control output | 19 of 19 | | own four-state run | met |
+| Coverage | 90% | 98.9% lines, 98.2% branches (goral_chip); 98.2%, 97.4% (goral_qe) | | sign-off coverage, in CI | met |
 | Mutants, goral_chip | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | | sign-off mutants | met |
-| Mutants, goral_qe | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 | | sign-off mutants at 1fc3fb4 | met |
+| Mutants, goral_qe | 85% of 30, 70% of 20 | 26 of 30, 16 of 20; second seed 26 of 30, 20 of 20 with the testbench of 65c29f6 | | sign-off mutants | met |
+
+The second-seed mutant figure of goral_qe comes from a run of the mutant
+check alone at commit 65c29f6 (doc/verification.rst); the build ran the
+testbench of aac8680, which caught 24 of 30 of that draw.
 
 Faults of the sign-off command, each with its stand-in:
 
@@ -95,7 +103,8 @@ Faults of the sign-off command, each with its stand-in:
   Its power and IR checks take their activity from that run and fail with
   it; the project's full-load power script (the workload on the final
   netlists, a SAIF of the measured window, analyze_power_grid from the
-  supply pads) stands in.
+  supply pads) stands in. These rows were tried again with sign-off 1.6d
+  and stay.
 - goral_qe's mutant check gates an SRAM's clock pin when it draws a mutant
   inside the SRAM wrapper, and its zero-delay run then takes the macro's
   clock edge after the registers that drive it. The three SRAM wrappers
@@ -124,7 +133,7 @@ Verdicts at the release, `signoff run --release`: goral_qe SIGNOFF FAIL,
 SIGNOFF FAIL, 22 passed. Variant r1eco was signed off whole without
 --release. The release is not signed off. Its records are in
 runs/release_1_0.rst; the Status section above gives the later figures of
-the second clean build, which no release tag marks.
+the third clean build, which no release tag marks.
 
 ## Using the repository
 
@@ -144,13 +153,12 @@ on goral_chip and `--only lock,design` on goral_qe, the goral_qe flow through
 global placement with its gates (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies), the floorplan and scan
 check with its bad-input cases, goral_chip's synthesis, and `signoff run
---early` on both levels. It took about 9 minutes on a clean clone of commit
-1fc3fb4, beside a running build.
+--early` on both levels. It took about 6 minutes on a clean clone of commit
+65c29f6, beside a running build.
 
-Full build and sign-off, from a clean checkout (4 h 25 min on this machine
-at commit 8a65eab: 1 h 44 min of flows, 1 h 36 min of sign-off and 1 h 5 min
-of own checks; the clock leaf stage of later commits adds about 10 minutes.
-Run one chip sign-off at a time, since it takes 18 GB):
+Full build and sign-off, from a clean checkout (4 h 4 min on this machine
+at commit aac8680: 1 h 54 min of flows, 1 h 14 min of sign-off and 55 min
+of own checks. Run one chip sign-off at a time, since it takes 18 GB):
 
     make signoff        # both flows, clock leaf repeaters, the routed repair
                         # twice, seal ring, fill, GDS,
