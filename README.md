@@ -63,7 +63,8 @@ Weaknesses that stay:
 - Area recovery after routing was tried and rejected: it saved 0.3% of the
   design area and broke the slew limit on about 300 nets
   (runs/goral_chip_area_recovery.rst). The tree, repair and hold buffers
-  still add 26% to the cell area of the floorplan.
+  still add 28% to the cell area of the floorplan (699,727 to 894,938 um2
+  over both levels).
 
 | Target | Limit | Slow corner | Fast corner | Source | State |
 |---|---|---|---|---|---|
