@@ -34,6 +34,7 @@ args = parser.parse_args()
 verdict = inputs.Verdict("clock_report")
 out = inputs.scratch("clock_report")
 script = Path(__file__).resolve().parent / "clock_sinks.tcl"
+flat_script = Path(__file__).resolve().parent / "flat_timing.tcl"
 
 
 def matching_brace(text, start):
@@ -95,6 +96,7 @@ def partition_insertion(path):
 def read_sinks(text):
     sinks = []
     pads = []
+    dividers = []
     port = None
     for line in text.splitlines():
         fields = line.split()
@@ -107,13 +109,32 @@ def read_sinks(text):
             pads.append({"pin": fields[1], "arrival": float(fields[2])})
         elif fields[0] == "PORT" and len(fields) == 3:
             port = float(fields[2])
+        elif fields[0] == "DIVIDER" and len(fields) == 2:
+            dividers.append(fields[1])
         else:
             raise ValueError(f"unparsed line: {line}")
-    return sinks, pads, port
+    return sinks, pads, port, dividers
 
 
-def sink_session(level, odb, spef_dir, corner, libs, sdc):
-    """Run one level's sink session. Returns (sinks, pads, port arrival) or None."""
+def read_flat_sinks(text):
+    """Arrivals of a flat session's clk_core sinks by pin, and its port arrival."""
+    arrivals = {}
+    port = None
+    for line in text.splitlines():
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "FLAT" and len(fields) == 5:
+            arrivals[fields[1]] = float(fields[3])
+        elif fields[0] == "PORT" and len(fields) == 3:
+            port = float(fields[2])
+        else:
+            raise ValueError(f"unparsed line: {line}")
+    return arrivals, port
+
+
+def sink_session(level, odb, spef_dir, corner, libs, sdc, views_frame=False):
+    """Run one level's sink session. Returns (sinks, pads, port arrival, dividers) or None."""
     spef = ""
     if args.parasitics == "extracted":
         spef = spef_dir / f"{corner}.spef"
@@ -125,7 +146,7 @@ def sink_session(level, odb, spef_dir, corner, libs, sdc):
     listing.unlink(missing_ok=True)
     log = inputs.run_tool(["openroad", "-no_init", "-no_splash", "-exit", script], out / f"{level}_{corner}.log", {
         "CLOCK_LIBS": inputs.tcl_list(libs), "CLOCK_ODB": odb, "CLOCK_SPEF": spef,
-        "CLOCK_SDC": inputs.tcl_list(sdc), "CLOCK_SINKS": listing})
+        "CLOCK_SDC": inputs.tcl_list(sdc), "CLOCK_SINKS": listing, "CLOCK_VIEWS_FRAME": int(views_frame)})
     if log is None or not listing.is_file():
         verdict.check(f"session {level} {corner}", False, "the openroad session failed, see its log")
         return None
@@ -138,6 +159,41 @@ def sink_session(level, odb, spef_dir, corner, libs, sdc):
         return None
     if not found[0] or found[2] is None:
         verdict.check(f"session {level} {corner}", False, "no clk_core sink or port arrival was written")
+        return None
+    return found
+
+
+def flat_session(corner, netlists, unwired):
+    """Run a flat session of both levels at one corner. Returns (arrivals by pin, port arrival) or None."""
+    chip_spef = args.chip_spef_dir / f"{corner}.spef"
+    qe_spef = args.qe_spef_dir / f"{corner}.spef"
+    if not verdict.need_files(f"inputs flat {corner}", chip_spef, qe_spef):
+        return None
+    renamed = [inputs.spef_for_netlist(spef, out / f"{level}_{corner}.spef")
+               for level, spef in (("goral_chip", chip_spef), ("goral_qe", qe_spef))]
+    if None in renamed:
+        verdict.check(f"inputs flat {corner}", False, "a SPEF without a *DIVIDER line in its header")
+        return None
+    listing = out / f"flat_{corner}_sinks.txt"
+    listing.unlink(missing_ok=True)
+    log = inputs.run_tool(["sta", "-no_init", "-no_splash", "-exit", flat_script], out / f"flat_{corner}.log", {
+        "FLAT_LIBS": inputs.tcl_list(inputs.liberty(corner)),
+        "FLAT_CHIP_NETLIST": netlists["goral_chip"], "FLAT_QE_NETLIST": netlists["goral_qe"],
+        "FLAT_CHIP_SPEF": renamed[0], "FLAT_QE_SPEF": renamed[1],
+        "FLAT_CHIP_UNWIRED": unwired["goral_chip"], "FLAT_QE_UNWIRED": unwired["goral_qe"],
+        "FLAT_SDC": inputs.tcl_list(inputs.MODES["func"]), "FLAT_MODE": "func",
+        "FLAT_PATHS": out / f"flat_{corner}", "FLAT_SINKS": listing})
+    if log is None or not listing.is_file():
+        verdict.check(f"session flat {corner}", False, "the sta session failed, see its log")
+        return None
+    inputs.judge_parasitics(verdict, f"parasitics flat {corner}", log)
+    try:
+        found = read_flat_sinks(listing.read_text())
+    except ValueError as error:
+        verdict.check(f"session flat {corner}", False, str(error))
+        return None
+    if not found[0] or found[1] is None:
+        verdict.check(f"session flat {corner}", False, "no clk_core sink or port arrival was written")
         return None
     return found
 
@@ -182,9 +238,19 @@ run_name = f"{inputs.name_run(verdict, {'goral_chip': args.chip_odb, 'goral_qe':
 print(f"Clock report of {run_name}", flush=True)
 rst = [".. Written by scripts/signoff/clock_report.py, do not edit.", "",
        f"These tables were written by ``clock_report.py`` from {run_name}. Insertion is counted from the clk_core "
-       f"pad. The effective arrival of an SRAM adds its internal clock delay, and goral_qe's registers are placed "
-       f"at its clock pin's arrival plus the clock tree delays of its Liberty view. The limits are "
-       f"{INSERTION_LIMIT_NS} ns of insertion and a {SKEW_LIMIT_NS} ns window.", ""]
+       f"pad. The effective arrival of an SRAM adds its internal clock delay. "
+       + ("goral_qe's registers and SRAMs take their arrivals from a flat session of both levels' netlists and "
+          "extracted parasitics. " if args.parasitics == "extracted" else
+          "goral_qe's registers and SRAMs are placed at its clock pin's arrival plus their own delay from an ideal "
+          "edge at the pin. ")
+       + f"The out_clk divider is tapped early by design and counts for insertion; the window holds the out_clk "
+       f"pad input in its place. The limits are {INSERTION_LIMIT_NS} ns of insertion and a {SKEW_LIMIT_NS} ns "
+       f"window.", ""]
+
+# Export both levels' netlists once for the flat sessions
+flat_netlists, flat_unwired = {}, {}
+if args.parasitics == "extracted":
+    flat_netlists, flat_unwired = inputs.export_flat_netlists(verdict, out, args.chip_odb, args.qe_odb)
 
 for corner in args.corner or sorted(inputs.CORNERS, reverse=True):
     print(f"Clock report, corner {corner}, {label}", flush=True)
@@ -205,16 +271,37 @@ for corner in args.corner or sorted(inputs.CORNERS, reverse=True):
         continue
 
     # Read the sinks of both levels
+    # goral_qe alone is read without a driving cell on its clock port, as
+    # its Liberty views are written. With extracted parasitics a flat
+    # session of both levels then gives every sink of goral_qe its arrival
+    # from the clk_core pad, with the chip tree's slew at the pin.
     chip = sink_session("goral_chip", args.chip_odb, args.chip_spef_dir, corner,
                         inputs.liberty(corner, args.qe_views), inputs.MODES["func"])
     partition = sink_session("goral_qe", args.qe_odb, args.qe_spef_dir, corner,
-                             inputs.liberty(corner), [inputs.ROOT / "constraints" / "goral_qe_func.sdc"])
+                             inputs.liberty(corner), [inputs.ROOT / "constraints" / "goral_qe_func.sdc"],
+                             views_frame=True)
+    flat = None
+    if args.parasitics == "extracted":
+        if len(flat_netlists) < 2:
+            verdict.check(f"inputs flat {corner}", False, "a level has no netlist")
+            continue
+        flat = flat_session(corner, flat_netlists, flat_unwired)
+        if flat is None:
+            continue
     if chip is None or partition is None:
         continue
-    chip_sinks, chip_pads, chip_port = chip
-    qe_sinks, _, qe_port = partition
+    chip_sinks, chip_pads, chip_port, dividers = chip
+    qe_sinks, _, qe_port, _ = partition
+    if not verdict.check(f"out_clk divider {corner}", len(dividers) == 1,
+                         f"{len(dividers)} registers found driving the out_clk pad: {' '.join(dividers)}"):
+        continue
+    divider = dividers[0]
 
     # Sort the chip's sinks into groups
+    # The out_clk divider is tapped early by its clock-to-output and pad
+    # wire, as the specification's clocking section plans, and the window
+    # counts the out_clk pad input in its place. Its own pin counts for
+    # insertion.
     groups = {}
     qe_pins = []
     for sink in chip_sinks:
@@ -224,38 +311,55 @@ for corner in args.corner or sorted(inputs.CORNERS, reverse=True):
         elif sink["master"] in internal:
             name = f"SRAM {sink['pin'].rsplit('/', 1)[0]}"
             groups.setdefault(name, Group(name)).add(arrival, arrival + internal[sink["master"]], sink["pin"])
+        elif sink["pin"] == divider:
+            groups["out_clk divider"] = Group("out_clk divider", in_window=False)
+            groups["out_clk divider"].add(arrival, arrival, sink["pin"])
         else:
             name = flop_group(sink["pin"])
             groups.setdefault(name, Group(name)).add(arrival, arrival, sink["pin"])
     if not verdict.check(f"goral_qe clock pin {corner}", len(qe_pins) == 1,
                          f"{len(qe_pins)} goral_qe clock pins on clk_core"):
         continue
+    if not verdict.check(f"out_clk divider group {corner}", "out_clk divider" in groups,
+                         f"{divider} among the chip's clk_core sinks"):
+        continue
     qe_pin = qe_pins[0]
     groups["goral_qe clock pin"] = Group("goral_qe clock pin", in_window=False)
     groups["goral_qe clock pin"].add(qe_pin["arrival"], qe_pin["arrival"], qe_pin["pin"])
 
-    # Place goral_qe's registers by its Liberty view, and its SRAMs by its own session
-    # In its own session the clock arrives at goral_qe's port with the slew
-    # of the board driver that goral_qe's SDC sets, not that of the chip's tree.
+    # Place goral_qe's sinks
+    # With extracted parasitics each takes its flat arrival. From placement
+    # each takes the pin's arrival in the chip plus its own delay from an
+    # ideal edge at the pin, which leaves out the chip tree's slew there.
     qe_flops = []
     placed = []
+    inside_frame = []
+    missing = []
     for sink in qe_sinks:
         inside = sink["arrival"] - qe_port
         pin = f"u_qe/{sink['pin']}"
-        placed.append(dict(sink, pin=pin, arrival=qe_pin["arrival"] + inside, x=qe_pin["x"] + sink["x"],
-                           y=qe_pin["y"] + sink["y"]))
+        if flat is not None:
+            if pin not in flat[0]:
+                missing.append(pin)
+                continue
+            arrival = flat[0][pin] - flat[1]
+        else:
+            arrival = qe_pin["arrival"] + inside
+        inside_frame.append(inside)
+        placed.append(dict(sink, pin=pin, arrival=arrival, x=qe_pin["x"] + sink["x"], y=qe_pin["y"] + sink["y"]))
         if sink["master"] in internal:
             name = f"SRAM {pin.rsplit('/', 1)[0]}"
-            arrival = qe_pin["arrival"] + inside
             groups.setdefault(name, Group(name)).add(arrival, arrival + internal[sink["master"]], pin)
         else:
-            qe_flops.append(inside)
+            qe_flops.append((arrival, pin))
+    if flat is not None and not verdict.check(f"goral_qe sinks in the flat session {corner}", not missing,
+                                              f"{len(missing)} of {len(qe_sinks)} missing {missing[:3]}"):
+        continue
     if not verdict.check(f"goral_qe registers {corner}", len(qe_flops) > 0, f"{len(qe_flops)} found in its session"):
         continue
     registers = Group("goral_qe registers")
-    for delay, end in zip(tree, ("min", "max")):
-        registers.add(qe_pin["arrival"] + delay, qe_pin["arrival"] + delay, f"u_qe/clk_core + {end}_clock_tree_path", 0)
-    registers.count = len(qe_flops)
+    for arrival, pin in qe_flops:
+        registers.add(arrival, arrival, pin)
     groups[registers.name] = registers
 
     # Take the out_clk pad input
@@ -281,10 +385,13 @@ for corner in args.corner or sorted(inputs.CORNERS, reverse=True):
         lines.append(f"{group.name:40} {group.count:5d}  {min(group.insertion()):8.3f} {max(group.insertion()):8.3f}  "
                      f"{min(group.effective()):8.3f} {max(group.effective()):8.3f}  {spread}  "
                      f"{'pass' if group.passed() else 'FAIL'}")
-    lines.append(f"Window over every group but the goral_qe clock pin: {early[1]:.3f} to {late[1]:.3f} ns, "
-                 f"{width:.3f} ns wide")
-    lines.append(f"goral_qe's own session puts its registers {min(qe_flops):.3f} to {max(qe_flops):.3f} ns after "
-                 f"its clock port, and its Liberty view gives {tree[0]:.3f} to {tree[1]:.3f} ns")
+    divider_arrival = groups["out_clk divider"].points[0][1]
+    with_divider = max(late[1], divider_arrival) - min(early[1], divider_arrival)
+    lines.append(f"Window over every group but the goral_qe clock pin and the out_clk divider: {early[1]:.3f} to "
+                 f"{late[1]:.3f} ns, {width:.3f} ns wide; {with_divider:.3f} ns with the divider's own clock pin")
+    lines.append(f"goral_qe alone, from an ideal edge at its clock pin, puts its sinks {min(inside_frame):.3f} to "
+                 f"{max(inside_frame):.3f} ns after the pin, and its Liberty view's clock tree paths are {tree[0]:.3f} "
+                 f"to {tree[1]:.3f} ns")
     table = out / f"{corner}.txt"
     table.write_text("\n".join(lines) + "\n")
     print("\n".join(lines), flush=True)
@@ -299,7 +406,9 @@ for corner in args.corner or sorted(inputs.CORNERS, reverse=True):
                 f"     - {'pass' if group.passed() else 'fail'}"]
     rst += ["", f"At {corner} the effective arrivals span {early[1]:.3f} to {late[1]:.3f} ns, a window of "
                 f"{width:.3f} ns ({'within' if width <= SKEW_LIMIT_NS else 'over'} the {SKEW_LIMIT_NS} ns limit), "
-                f"from {early[2]} to {late[2]}. goral_qe's clock pin is reached at {qe_pin['arrival']:.3f} ns.", ""]
+                f"from {early[2]} to {late[2]}. goral_qe's clock pin is reached at {qe_pin['arrival']:.3f} ns. "
+                f"The out_clk divider's own clock pin, tapped early, is reached at {divider_arrival:.3f} ns; counted "
+                f"as a flop it would make the window {with_divider:.3f} ns.", ""]
 
     # Write every sink in chip coordinates, for a picture of the tree
     with open(out / f"{corner}_sinks.txt", "w") as listing:

@@ -21,6 +21,12 @@ if {$::env(CLOCK_SPEF) ne ""} {
 # timing checks and not to the tree.
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
+# goral_qe alone can be read as its timing views are written, without a
+# driving cell on its ports, so that its arrivals count from an ideal edge
+# at its clock pin as the views' clock tree paths do
+if {[info exists ::env(CLOCK_VIEWS_FRAME)] && $::env(CLOCK_VIEWS_FRAME)} {
+  set ::writing_views 1
+}
 foreach sdc $::env(CLOCK_SDC) {
   source $sdc
 }
@@ -56,13 +62,35 @@ foreach pin [all_registers -clock_pins] {
 set port [sta::get_port_pin [get_ports clk_core]]
 puts $sinks [format "PORT clk_core %.4f" [get_property $port arrival_max_rise]]
 
-# Write the out_clk pad input, found from the port
+# Write the out_clk pad input, found from the port, and the divider
+# that drives it through buffers
 if {[llength [get_ports -quiet out_clk]]} {
   foreach pin [get_pins -of_objects [get_nets out_clk]] {
     set input [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/c2p]
     if {[llength $input]} {
       puts $sinks [format "PAD %s %.4f %.4f" [get_full_name $input] \
         [get_property $input arrival_max_rise] [get_property $input arrival_max_fall]]
+      set driver [sta::sta_to_db_pin $input]
+      while {1} {
+        set source NULL
+        foreach iterm [[$driver getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set source $iterm
+          }
+        }
+        if {$source eq "NULL"} {
+          break
+        }
+        set inst [$source getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+          puts $sinks "DIVIDER [$inst getName]/CLK"
+          break
+        }
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          break
+        }
+        set driver [$inst findITerm A]
+      }
     }
   }
 }

@@ -2,7 +2,6 @@
 # Flat timing across goral_chip and goral_qe
 
 import argparse
-import itertools
 import re
 from pathlib import Path
 
@@ -17,30 +16,6 @@ parser.add_argument("--extra-sdc", type=Path, action="append", default=[],
 args = parser.parse_args()
 
 
-def spef_for_netlist(spef, copy):
-    """A copy of a flat layout's SPEF named as the Verilog reader names its instances.
-
-    Sign-off writes the SPEF of a flat layout with | as divider, since a slash
-    is part of its names. Read from Verilog, those names keep the slash
-    escaped, so the copy escapes each bare slash and uses / again.
-    """
-    with open(spef, errors="replace") as source:
-        head = list(itertools.islice(source, 40))
-        divider = next((line.split()[1] for line in head if line.startswith("*DIVIDER")), None)
-        if divider is None:
-            return None
-        if divider == "/":
-            return spef
-        with open(copy, "w") as target:
-            for line in itertools.chain(head, source):
-                if line.startswith("*DIVIDER"):
-                    line = "*DIVIDER /\n"
-                elif not line.startswith("//"):
-                    line = re.sub(r"(?<!\\)/", r"\\/", line)
-                target.write(line)
-    return copy
-
-
 verdict = inputs.Verdict("flat_timing")
 out = inputs.scratch("flat_timing")
 script = Path(__file__).resolve().parent / "flat_timing.tcl"
@@ -50,25 +25,7 @@ run = inputs.name_run(verdict, {"goral_chip": args.chip_odb, "goral_qe": args.qe
 print(f"Flat timing of {run}", flush=True)
 
 # Write each level's netlist, with its antenna diodes, and its unwired nets
-netlists = {}
-unwired = {}
-for level, odb, prefix in (("goral_chip", args.chip_odb, ""), ("goral_qe", args.qe_odb, "u_qe/")):
-    if not verdict.need_files(f"netlist {level}", odb):
-        continue
-    netlist = out / f"{level}.v"
-    listing = out / f"{level}.unwired"
-    for stale in (netlist, listing):
-        stale.unlink(missing_ok=True)
-    log = inputs.run_tool(["openroad", "-no_init", "-no_splash", "-exit", script], out / f"{level}_export.log", {
-        "FLAT_EXPORT_ODB": odb, "FLAT_EXPORT_NETLIST": netlist, "FLAT_EXPORT_UNWIRED": listing,
-        "FLAT_EXPORT_PREFIX": prefix})
-    exported = re.search(r"^EXPORT (\d+) (\d+)$", log or "", re.M)
-    if not verdict.check(f"netlist {level}", exported is not None and netlist.is_file() and listing.is_file(),
-                         f"{netlist}, {exported[2]} nets joined by abutment alone" if exported
-                         else "the openroad session failed, see its log"):
-        continue
-    netlists[level] = netlist
-    unwired[level] = listing
+netlists, unwired = inputs.export_flat_netlists(verdict, out, args.chip_odb, args.qe_odb)
 
 for corner in args.corner or sorted(inputs.CORNERS, reverse=True):
     print(f"Flat timing, corner {corner}", flush=True)
@@ -81,7 +38,7 @@ for corner in args.corner or sorted(inputs.CORNERS, reverse=True):
     qe_spef = args.qe_spef_dir / f"{corner}.spef"
     if not verdict.need_files(f"inputs {corner}", chip_spef, qe_spef):
         continue
-    renamed = [spef_for_netlist(spef, out / f"{level}_{corner}.spef")
+    renamed = [inputs.spef_for_netlist(spef, out / f"{level}_{corner}.spef")
                for level, spef in (("goral_chip", chip_spef), ("goral_qe", qe_spef))]
     if None in renamed:
         verdict.check(f"inputs {corner}", False, "a SPEF without a *DIVIDER line in its header")

@@ -81,6 +81,30 @@ set unwired [dict merge [read_unwired_nets $::env(FLAT_CHIP_UNWIRED)] [read_unwi
 set missing [unannotated_loaded_nets $::env(FLAT_PATHS).annotation $unwired]
 puts "ANNOTATION [llength $missing] [lrange $missing 0 4]"
 
+# Write the clk_core sinks instead of slack, for the clock report
+# Arrivals are taken without the SDC's OCV derates, as in the report's
+# sessions of one level.
+if {[info exists ::env(FLAT_SINKS)]} {
+  unset_timing_derate
+  sta::worst_slack_cmd max
+  set clock [get_clocks clk_core]
+  set sinks [open $::env(FLAT_SINKS) w]
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[lsearch -exact [get_property $pin clocks] $clock] < 0} {
+      continue
+    }
+    puts $sinks [format "FLAT %s %s %.4f %.4f" [get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name] \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    incr count
+  }
+  set port [sta::get_port_pin [get_ports clk_core]]
+  puts $sinks [format "PORT clk_core %.4f" [get_property $port arrival_max_rise]]
+  close $sinks
+  puts "Progress: $count clk_core sinks written"
+  exit
+}
+
 # Report slack
 puts "Progress: timing [llength [all_registers]] registers"
 foreach {check min_max} {setup max hold min} {

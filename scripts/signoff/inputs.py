@@ -1,5 +1,6 @@
 # Sign-off script inputs
 
+import itertools
 import json
 import os
 import re
@@ -222,3 +223,56 @@ def run_tool(command, log, environment=None, timeout=3600):
 
 def tcl_list(paths):
     return " ".join("{" + str(path) + "}" for path in paths)
+
+
+def spef_for_netlist(spef, copy):
+    """A copy of a flat layout's SPEF named as the Verilog reader names its instances.
+
+    Sign-off writes the SPEF of a flat layout with | as divider, since a slash
+    is part of its names. Read from Verilog, those names keep the slash
+    escaped, so the copy escapes each bare slash and uses / again.
+    """
+    with open(spef, errors="replace") as source:
+        head = list(itertools.islice(source, 40))
+        divider = next((line.split()[1] for line in head if line.startswith("*DIVIDER")), None)
+        if divider is None:
+            return None
+        if divider == "/":
+            return spef
+        with open(copy, "w") as target:
+            for line in itertools.chain(head, source):
+                if line.startswith("*DIVIDER"):
+                    line = "*DIVIDER /\n"
+                elif not line.startswith("//"):
+                    line = re.sub(r"(?<!\\)/", r"\\/", line)
+                target.write(line)
+    return copy
+
+
+def export_flat_netlists(verdict, out, chip_odb, qe_odb):
+    """Write each level's netlist, with its antenna diodes, and its unwired nets, for a flat session.
+
+    Returns two dictionaries by level: the netlists and the unwired-net listings
+    that were written. A level whose export failed is missing from both.
+    """
+    script = Path(__file__).resolve().parent / "flat_timing.tcl"
+    netlists = {}
+    unwired = {}
+    for level, odb, prefix in (("goral_chip", chip_odb, ""), ("goral_qe", qe_odb, "u_qe/")):
+        if not verdict.need_files(f"netlist {level}", odb):
+            continue
+        netlist = out / f"{level}.v"
+        listing = out / f"{level}.unwired"
+        for stale in (netlist, listing):
+            stale.unlink(missing_ok=True)
+        log = run_tool(["openroad", "-no_init", "-no_splash", "-exit", script], out / f"{level}_export.log", {
+            "FLAT_EXPORT_ODB": odb, "FLAT_EXPORT_NETLIST": netlist, "FLAT_EXPORT_UNWIRED": listing,
+            "FLAT_EXPORT_PREFIX": prefix})
+        exported = re.search(r"^EXPORT (\d+) (\d+)$", log or "", re.M)
+        if not verdict.check(f"netlist {level}", exported is not None and netlist.is_file() and listing.is_file(),
+                             f"{netlist}, {exported[2]} nets joined by abutment alone" if exported
+                             else "the openroad session failed, see its log"):
+            continue
+        netlists[level] = netlist
+        unwired[level] = listing
+    return netlists, unwired
