@@ -57,7 +57,7 @@ proc chip_mean_arrival {pins corner} {
 
 # Return the pin ahead of a flop's branch: the CLK pin of the clock gate
 # above it, or for a free flop the input of the buffer that drives the
-# register tree
+# register tree or a region's tree
 proc chip_branch_input {pin} {
   set net [get_nets -of_objects [get_pins $pin]]
   while {1} {
@@ -74,7 +74,8 @@ proc chip_branch_input {pin} {
     if {[string match *gcp* [get_property $cell ref_name]]} {
       return [get_full_name $cell]/CLK
     }
-    if {[get_full_name $net] eq "clock_root_regs" || ![string match sg13g2_buf_* [get_property $cell ref_name]]} {
+    if {[get_full_name $net] eq "clock_root_regs" || [string match clock_region_*_regs_root_net [get_full_name $net]]
+        || ![string match sg13g2_buf_* [get_property $cell ref_name]]} {
       return [get_full_name $cell]/A
     }
     set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]

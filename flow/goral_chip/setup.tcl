@@ -106,8 +106,30 @@ set ::chip_trunk_step 800.0
 set ::chip_tap_step 600.0
 
 # goral_qe's own tree, from its clock pin to the mean of its flops (ns), as
-# its routed block reports it. The chip clocks the pin early by this much.
-set ::chip_qe_insertion {slow 1.079 fast 0.474}
+# a flat session of both levels' netlists and extractions measured it on
+# the third clean build, with the chip tree's slew at the pin. The block
+# alone, with a board driver on its clock port that the chip does not
+# have, had read 1.079 and 0.474 ns, and its registers then came 0.16 ns
+# ahead of the chip's. The chip clocks the pin early by this much.
+set ::chip_qe_insertion {slow 0.919 fast 0.449}
+
+# Clock regions (balance.tcl): name, box, the box that holds the trunk node
+# its line starts from, and the line's first direction (v or h)
+# Each box is a band that the macros leave free, in um from the core's
+# south-west corner: the west band with the trunk, channels 1 and 2 up to
+# the east edge of the SRAM columns, the east band below goral_qe, the band
+# east of goral_qe, and the pocket north of SRAM slice 6 and west of
+# goral_qe. The lines of the west band, channel 1 and the pocket start on
+# the trunk's north run in the west band; the others on its east run along
+# channel 2.
+set ::chip_clock_regions {
+  west      {0 0 250 1824}          {0 0 250 2389}          v
+  channel_1 {250 336 1878 566}      {0 0 250 2389}          v
+  channel_2 {250 1258 1878 1488}    {0 1258 2391 1488}      h
+  east      {1878 0 2391 1508}      {250 1258 2391 1488}    h
+  east_qe   {2194 1508 2391 2389}   {250 1258 2391 1488}    h
+  pocket    {0 1834 1074 2389}      {0 0 250 2389}          v
+}
 
 # Clock branches whose flops arrive more than this (ns) ahead of the latest
 # branch are delayed
