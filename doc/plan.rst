@@ -222,10 +222,19 @@ channels from the west spine and leave to the east band. At 6 entries channel
 suit.
 
 The clock enters at the south-west corner and runs on a trunk with a
-non-default rule to the centre of the core, then as a balanced tree to the
-channels, goral_qe, the egress and the ring. SRAMs, the goral_qe clock pin
-(early by the partition's own insertion delay) and the out_clk divider are
-tapped earlier than the flops by their offsets.
+non-default rule north along the west band and east along channel 2 to the
+centre of the core. The tree builder clusters the flops and clock gates into
+leaves; each band that the macros leave free (the west band, channels 1 and
+2, the east band below goral_qe, the band east of goral_qe and the pocket
+north of SRAM slice 6 and west of goral_qe) then drives its leaves from a
+tree of its own, with drivers of at most eight loads, fed by a line from the
+nearest trunk node that runs along the band. No clock wire crosses a macro
+row from one band to the next. Register leaves and clock-gate leaves have
+separate trees in each band, and each band's root and each clock gate is
+delayed to the latest branch less 0.15 ns. SRAMs, the goral_qe clock pin
+(early by the partition's own insertion delay, as a flat session of both
+levels measures it) and the out_clk divider are tapped earlier than the
+flops by their offsets.
 
 The insertion limit of 3.5 ns at the slow corner is shared among the
 segments of the path from the clk_core pad to a flop as below. The tree is

@@ -212,10 +212,13 @@ Clock report
 ------------
 
 ``clock_report.py`` gives the clk_core insertion and skew per sink group at
-each corner, which is also the clock report of the hand-over. Two openroad
-sessions run at each corner. One reads goral_chip's final database with its
-SPEF and goral_qe's view of the corner, and the other reads goral_qe's final
-database with its own SPEF and func SDC. Each session reads the func SDC,
+each corner, which is also the clock report of the hand-over. Three sessions
+run at each corner. One (openroad) reads goral_chip's final database with its
+SPEF and goral_qe's view of the corner; one (openroad) reads goral_qe's final
+database with its own SPEF and func SDC, without the driving cell on its
+ports, as its views are written; and one (sta) reads both levels' netlists,
+exported from the final databases with their antenna diodes as for flat
+timing, with both extractions and the chip's func SDC. Each session
 propagates the clocks and removes the SDC's derates, since OCV belongs to
 the timing checks and not to the tree. A sink's arrival is that of the rising
 clk_core edge at its clock pin. Insertion is counted from the clk_core port,
@@ -252,21 +255,31 @@ table, and a register that matches no module falls into ``other registers``.
      - its arrival plus the SRAM's internal clock delay
    * - goral_qe registers
      - every register inside goral_qe
-     - the arrival at u_qe/clk_core plus the rising min and max clock tree
-       path of goral_qe's Liberty view
+     - its arrival in the flat session
    * - goral_qe clock pin
      - u_qe/clk_core
      - not in the window
+   * - out_clk divider
+     - the register that drives the out_clk pad through buffers
+     - not in the window: it is tapped early by its clock-to-output and pad
+       wire, as the specification's clocking section plans, and the out_clk
+       pad input stands in the window for it
    * - out_clk pad
      - the c2p pin of the pad on port out_clk
      - its rising arrival, which comes through the divider register
 
-goral_qe's SRAMs are placed at the arrival at u_qe/clk_core plus their own
-arrival in goral_qe's session, less that of goral_qe's clock port. In that
-session the clock arrives with the slew of the board driver in goral_qe's
-SDC rather than that of the chip's tree. goral_qe's own session also counts
-its registers, and the table compares their spread there with the view's
-clock tree paths.
+goral_qe's SRAMs take their arrival in the flat session plus their internal
+delay. goral_qe's own session gives each sink's place and its delay from an
+ideal edge at the clock pin, and the table compares the spread of those
+delays with the clock tree paths of goral_qe's view, which is written in the
+same frame. The view's min clock tree path is an SRAM's clock pin, so it
+cannot place the registers: until commit b85fe74 the report did so and read
+goral_qe's registers 2.062 to 2.819 ns after the pad on the third clean
+build, where the flat session reads 2.836 to 2.925 ns
+(runs/goral_chip_clock_regions.rst). With ``--parasitics placement`` there
+is no flat session, and goral_qe's sinks are placed at the chip's arrival
+at u_qe/clk_core plus their delay in goral_qe's own session, which leaves
+out the chip tree's slew at the pin.
 
 An SRAM's internal clock delay is read from its Liberty at each corner, as the
 larger of the rise and fall hold constraints of A_ADDR on A_CLK at the
@@ -277,10 +290,13 @@ Insertion is judged without the internal delays. A group passes when its
 latest sink is reached within 3.5 ns and, for every group but goral_qe's
 clock pin, the spread of its effective arrivals is at most 0.6 ns. The item
 ``window CORNER`` then takes the effective arrivals of every group but
-goral_qe's clock pin and names the earliest and the latest sink. The
-remaining items fail when an SRAM's internal delay or goral_qe's clock tree
-paths cannot be read, when the chip has other than one goral_qe clock pin or
-one out_clk pad input, and when goral_qe's session finds no register.
+goral_qe's clock pin and the out_clk divider and names the earliest and the
+latest sink; the table also states the window that the divider's own pin
+would give. The remaining items fail when an SRAM's internal delay or
+goral_qe's clock tree paths cannot be read, when the chip has other than one
+goral_qe clock pin, one out_clk pad input or one divider, when a level's
+netlist cannot be exported, when the flat session misses one of goral_qe's
+sinks, and when goral_qe's session finds no register.
 
 .. list-table::
    :header-rows: 1
@@ -291,8 +307,14 @@ one out_clk pad input, and when goral_qe's session finds no register.
      - the address hold table of each SRAM type was read
    * - ``goral_qe tree CORNER``
      - the view gives a min and a max clock tree path on clk_core
-   * - ``parasitics LEVEL CORNER``
+   * - ``parasitics LEVEL CORNER``, ``parasitics flat CORNER``
      - every loaded net carries parasitics, as for flat timing
+   * - ``netlist LEVEL``
+     - the level's netlist and unwired nets were exported
+   * - ``out_clk divider CORNER``, ``out_clk divider group CORNER``
+     - one register drives the out_clk pad, and it is a chip sink
+   * - ``goral_qe sinks in the flat session CORNER``
+     - every sink of goral_qe's session has a flat arrival
    * - ``group NAME CORNER``
      - insertion and spread of one group
    * - ``window CORNER``

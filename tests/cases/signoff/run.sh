@@ -100,6 +100,18 @@ if made "$work/late_sram_clock.odb" $name; then
   judge $name "$work/clock_good.log" "$work/clock_bad.log"
 fi
 
+# Clock report with the out_clk pad input behind an inverter
+name=inverted_out_clk.tcl
+echo "Case $name: clock report, fast corner"
+rm -f "$work/inverted_out_clk.odb"
+CASE_GOOD=$chip_odb CASE_BAD=$work/inverted_out_clk.odb \
+  openroad -no_init -no_splash -exit "$cases/$name" > "$work/divider_edit.log" 2>&1
+if made "$work/inverted_out_clk.odb" $name; then
+  clock=(python3 "$scripts/clock_report.py" --qe-odb "$qe_odb" --parasitics placement --corner fast_1p32V_m40C)
+  "${clock[@]}" --chip-odb "$work/inverted_out_clk.odb" > "$work/divider_bad.log" 2>&1
+  judge $name "$work/clock_good.log" "$work/divider_bad.log"
+fi
+
 # Hold buffers over their share of goral_qe
 name=extra_hold_cells.py
 echo "Case $name: hold-buffer area"
