@@ -180,8 +180,47 @@ eco_commit $masters $pins
 global_route -end_incremental
 
 # Route the changed nets
+# The router can leave a kept clock net open where it reroutes the nets
+# round it (DRT-0206: clock_trunk_net_4 open at three tap pins on the
+# clock-region run, runs/goral_chip_clock_regions.rst). The nets that the
+# session's log names as open then lose their wires and their dont-touch
+# mark, and the route runs again.
 set route_args [list -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(REPORTS_DIR)/goral_eco_drc.rpt]
-detailed_route {*}$route_args
+proc eco_log_text {} {
+  flush stdout
+  if {[info exists ::env(RUN_LOG_NAME_STEM)]} {
+    set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  } else {
+    set logs [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} \
+      [glob -nocomplain $::env(LOG_DIR)/goral_eco*.log]]
+    set log [lindex $logs end]
+  }
+  if {$log eq "" || ![file exists $log]} {
+    return ""
+  }
+  after 2000
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+if {[catch {detailed_route {*}$route_args} message]} {
+  set open_nets [lsort -unique [lmap {whole name} \
+    [regexp -all -inline {checkConnectivity break, net (\S+)} [eco_log_text]] {set name}]]
+  if {![llength $open_nets]} {
+    error $message
+  }
+  foreach name $open_nets {
+    set net [$block findNet $name]
+    unset_dont_touch [get_nets $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "ECO: $name was left open, its wire is dropped and it is routed again"
+  }
+  detailed_route {*}$route_args
+}
 
 # Repair antennas on the rerouted nets
 # Each round reroutes the nets that got a diode, which can break the
