@@ -390,15 +390,20 @@ Clock report
 
 The clock per sink group, at the slow and fast corners, is in the clock
 report page (clock_report.rst), which ``scripts/signoff/clock_report.py``
-generated from the third clean build (runs/clean_build_3.rst). The
-insertion limit is 3.5 ns and the window limit 0.6 ns. Both are missed
-(see Open items).
+generated from the clock-region run (runs/goral_chip_clock_regions.rst:
+goral_chip rebuilt from the tree onward at commit 7f477e5, goral_qe from the
+third clean build). The insertion limit is 3.5 ns and the window limit
+0.6 ns. Both are met: insertion 3.338 ns slow and 1.504 ns fast, window
+0.581 ns slow and 0.331 ns fast. The out_clk divider is tapped early and
+counts for insertion only; the out_clk pad input stands in the window for
+it.
 
 Open items
 ----------
 
-These items of the sign-off pending list stand for both levels of the
-third clean build (runs/clean_build_3.rst, commit aac8680).
+These items of the sign-off pending list stand for goral_chip of the
+clock-region run (runs/goral_chip_clock_regions.rst, commit 7f477e5) and
+goral_qe of the third clean build (runs/clean_build_3.rst, commit aac8680).
 Where sign-off cannot judge an item, the figure is the one that stands in
 for it.
 
@@ -408,11 +413,6 @@ for it.
    * - Item
      - Figure
      - What it means for you
-   * - Clock insertion and window
-     - insertion 3.848 ns at the slow corner and 1.851 ns at the fast
-       corner, window 1.786 ns slow and 0.938 ns fast (limits 3.5 ns and
-       0.6 ns).
-     - Setup and hold pass at every corner in both modes at sign-off.
    * - Gate-level simulation
      - Sign-off's zero-delay run of the flat netlist fails on the gated
        clocks of the line slices. The project's gate-level runs with 50 ps

@@ -279,8 +279,11 @@ pass's fast-corner path at sign-off (variant eco2).
      - 3.17 mean, 3.63 latest
      - 1.57
 
-The latest flops are the control-ring registers north-west of goral_qe,
-whose leaves hang on drivers that route round the block. The SRAM clock pins
+The measured figures above come from the tree built before the clock
+regions. On the clock-region run (runs/goral_chip_clock_regions.rst) the
+sign-off extraction gives flops and SRAMs (with their internal delay)
+between 2.757 and 3.338 ns at the slow corner, a window of 0.581 ns, and
+1.173 to 1.504 ns at the fast corner. The SRAM clock pins
 are tapped from the trunk and delayed to the flops' mean less the SRAM's
 internal clock delay (0.849 ns slow, 0.341 ns fast), goral_qe's clock pin to
 the mean less the partition's own insertion, and the out_clk pad input to the

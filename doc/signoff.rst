@@ -784,6 +784,11 @@ CASES_OUT, ``build/tests/signoff/`` by default.
        is released from dont_touch in the copy (parasitics estimated in both
        runs)
      - ``group SRAM g_slice[0].u_slice/u_sram/u_macro fast_1p32V_m40C``
+   * - ``inverted_out_clk.tcl``
+     - a copy of the chip's database whose out_clk pad input is driven
+       through an inverter, so that no register drives the pad through
+       buffers alone
+     - ``out_clk divider fast_1p32V_m40C``
    * - ``extra_hold_cells.py``
      - a copy of goral_qe's database with unplaced delay cells named as hold
        repair names them, to 12% of its cell area
@@ -807,7 +812,8 @@ Flat timing writes each level's netlist from its database, so the case names
 only the databases, and ``run.sh`` stops at once when CHIP_NETLIST or
 QE_NETLIST is set. The clock report judges insertion per group, so the late
 SRAM case expects the failure of that SRAM's own group. Its ``window`` item
-cannot serve, because the good database is already over the window limit.
+cannot serve, because with placement estimates the good database need not
+be within the window limit.
 Items are matched as plain text, since their names contain brackets. Set
 CASES_OUT to write the bad inputs and the checks' own outputs to another
 folder. By default the checks' outputs go to ``checks/`` below the case
@@ -824,9 +830,17 @@ failing on bad inputs.
 Results
 -------
 
-The checks last ran in the third clean build (runs/clean_build_3.rst):
-``make signoff`` on a clean checkout of commit aac8680, on its own
-databases.
+The checks last ran on the clock-region run
+(runs/goral_chip_clock_regions.rst): goral_chip rebuilt from the tree
+onward at commit 7f477e5 on the third clean build's placement, with
+goral_qe of the third clean build. The table below is the third clean
+build's (runs/clean_build_3.rst, ``make signoff`` on a clean checkout of
+commit aac8680); on the clock-region run every check passed, flat timing
+with func setup +0.013 ns slow and hold +0.149 ns slow, +0.081 ns fast
+(scan hold +0.030 ns fast), the clock report with insertion 3.338 ns slow
+and 1.504 ns fast and a window of 0.581 ns slow and 0.331 ns fast, hold
+buffers 1.52% of goral_chip, 55.6% routed utilization, latency 21 cycles,
+24 of 24 gate-level runs, 19 of 19 four-state and the scan shift.
 
 .. list-table::
    :header-rows: 1

@@ -329,3 +329,53 @@ of each run is beside this table.
      - -
      - 0 markers, LVS pass
      - 622,468
+   * - goral_chip_clock_regions, trial a
+     - b85fe74 with the pocket's tree (not committed alone)
+     - goral_chip
+     - global route on the third clean build's placement: flops 3.048 to 3.879 ns after the rebalance (slow)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - goral_chip_clock_regions, trial c
+     - b85fe74 with the pocket's tree, dummy loads kept and the driver move repeated (not committed)
+     - goral_chip
+     - global route before the rebalance: flops 2.901 to 4.190 ns (slow); stopped
+     - +0.109, estimate
+     - -
+     - +0.080 fast, estimate
+     - -
+     - -
+     - -
+   * - goral_chip_clock_regions, trial e
+     - 727d0be without the level-6 leaves (not committed alone)
+     - goral_chip
+     - global route: flops 2.915 to 3.703 ns after the rebalance, window 0.788 ns (slow)
+     - -0.057, estimate
+     - -
+     - +0.041 fast, estimate
+     - -
+     - -
+     - -
+   * - goral_chip_clock_regions, trial f
+     - 727d0be
+     - goral_chip
+     - global route: flops 2.968 to 3.404 ns after the rebalance, window 0.476 ns slow and 0.327 ns fast
+     - +0.097, estimate
+     - -
+     - +0.051 fast, estimate
+     - -
+     - -
+     - -
+   * - goral_chip_clock_regions, routed
+     - 7f477e5 (tree onward on the third clean build's placement)
+     - goral_chip
+     - routed, clock leaf stage and two repair rounds, GDS, sign-off with --record: SIGNOFF OPEN, 27 passed, open gatesim, power, ir (tool faults); own checks pass, clock report among them (insertion 3.338 ns, window 0.581 ns slow)
+     - +0.013
+     - 0.000
+     - +0.030 fast (scan)
+     - -
+     - 0 markers, LVS pass
+     - 616,337

@@ -10,83 +10,84 @@ admits or discards each cell against its pools, and schedules the egress.
 The core clock is 103.68 MHz, and each bus carries 3.70 million cells per
 second.
 
-![Routed goral_chip of the third clean build](runs/clean_build_3.png)
+![Routed goral_chip of the clock-region run](runs/goral_chip_clock_regions.png)
 
-The picture shows goral_chip as routed in the third clean build
-(runs/clean_build_3.rst): the seven line-slice SRAMs in three rows, goral_qe
-in the north-east, and the 96 pads.
+The picture shows goral_chip as routed in the clock-region run
+(runs/goral_chip_clock_regions.rst): the seven line-slice SRAMs in three
+rows, goral_qe in the north-east, and the 96 pads.
 
 ## Status
 
 The design is not signed off: goral_qe reads SIGNOFF PASS, and goral_chip
 reads SIGNOFF OPEN, 27 passed, with only faults of the sign-off command left
-open. Every figure below comes from the third clean build
-(runs/clean_build_3.rst): `make signoff` on a clean checkout of commit
-aac8680, in 4 h 4 min, which built both levels, signed off goral_qe and
-then goral_chip, and ran the project's own checks on the same databases.
-`make views` then ran on those databases.
+open. goral_chip's figures below come from the clock-region run
+(runs/goral_chip_clock_regions.rst): at commit 7f477e5, goral_chip's tree,
+routes, routed repair and GDS were built again on the third clean build's
+placement, signed off with `--record`, and the project's own checks ran on
+those databases. goral_qe's figures, and goral_chip's synthesis, floorplan
+and placement, come from the third clean build (runs/clean_build_3.rst,
+`make signoff` on a clean checkout of commit aac8680, 4 h 4 min), whose
+inputs to those stages are unchanged since. No clean build of 7f477e5 has
+run yet, and `make views` ran on the third clean build's databases only.
 
 - goral_qe: SIGNOFF PASS, 28 checks passed; with `--release`, SIGNOFF
-  PASS, 29 passed.
+  PASS, 29 passed (third clean build).
 - goral_chip: SIGNOFF OPEN, 27 checks passed; open only gatesim, power and
   ir, on faults of the command, each with its stand-in below. Setup and hold
-  in both modes at every corner, clock-pin slew (142 ps at the typical
+  in both modes at every corner, clock-pin slew (108 ps at the typical
   corner), the electrical limits, the power grid, DRC (0 markers), LVS and
   levels pass.
-- The project's own checks: all pass but the clock report.
+- The project's own checks: all pass, the clock report among them.
 
 Closed: setup and hold in both modes at every corner, flat timing of both
-levels, clock-pin slew, the electrical limits, placement, routing, DRC, LVS,
-antennas, extraction, crossings, the power grid, utilization of the placed
-chip, latency, the hold-buffer area, the scan chains, and full-load power
-and static drop by the project's own script. Open, each in signoff/pending
-with its figure:
+levels, clock insertion and window at both corners, clock-pin slew, the
+electrical limits, placement, routing, DRC, LVS, antennas, extraction,
+crossings, the power grid, utilization of the placed chip, latency, the
+hold-buffer area, the scan chains, and full-load power and static drop by
+the project's own script. Open, each in signoff/pending: the faults of the
+sign-off command below, each with its stand-in.
 
-- clock insertion and window (the project's clock report): insertion 3.848
-  ns at the slow corner and 1.851 ns at the fast corner, window 1.786 ns
-  slow and 0.938 ns fast, against 3.5 ns and 0.6 ns. Three attempts missed
-  them: the tree with taps and branch balance (eco2), drivers moved to their
-  loads and the balance on the global route (release 1.0), and a
-  leaf-by-leaf balance of the free register tree, which made it worse and
-  was dropped (runs/goral_chip_closure_trial.rst). What limits them is the
-  register tree's own spread, with its latest leaves round goral_qe;
-- the faults of the sign-off command below, each with its stand-in.
+The clock targets were met on the fourth attempt: each band that the macros
+leave free drives its leaves from a tree of its own, fed from the trunk
+along the band, so that no clock wire crosses a macro row. The clock report
+itself had read goral_qe's registers from its view's clock tree paths, whose
+minimum is an SRAM's clock pin; it now reads them from a flat session of
+both levels (runs/goral_chip_clock_regions.rst).
 
 Weaknesses that stay:
 
-- The chip's worst setup path (the egress fill entry to slice 2's word
-  select, +0.042 ns) has less margin than the difference between the two
-  revisions of the cell Liberty on this machine. The flow and sign-off
-  read the platform's revision 0.1.3; with the kit's revision 0.1.4 the same
-  routed chip reads -0.126 ns on that path and +0.045 ns of hold at the
-  fast corner (runs/flat_timing_liberty.rst).
-- Area recovery after routing was tried and rejected: it saved 0.3% of the
-  design area and broke the slew limit on about 300 nets
-  (runs/goral_chip_area_recovery.rst). The tree, repair and hold buffers
-  still add 28% to the cell area of the floorplan (699,727 to 894,938 um2
-  over both levels).
+- The margins are thin: the slow-corner window is 0.581 ns against 0.6 ns,
+  and the worst setup path (the egress fill entry to slice 2's word select)
+  has +0.013 ns, less than the difference between the two revisions of the
+  cell Liberty on this machine. The flow and sign-off read the platform's
+  revision 0.1.3; with the kit's revision 0.1.4 the third clean build's
+  chip read -0.126 ns on that path (runs/flat_timing_liberty.rst), and this
+  run was not timed with it.
+- Area recovery after routing was tried and rejected on the third clean
+  build: it saved 0.3% of the design area and broke the slew limit on about
+  300 nets (runs/goral_chip_area_recovery.rst).
 
 | Target | Limit | Slow corner | Fast corner | Source | State |
 |---|---|---|---|---|---|
 | goral_qe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; --release PASS, 29 passed | | sign-off | met |
-| goral_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open gatesim, power, ir (tool faults) | | sign-off | open on tool faults |
+| goral_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open gatesim, power, ir (tool faults) | | sign-off, clock-region run | open on tool faults |
 | goral_qe setup and hold, func and scan | 0 ns | setup +0.394, hold +0.345 | setup +2.367, hold +0.098 | goral_qe sign-off | met |
-| goral_chip setup, func and scan | 0 ns | +0.042 (func), +17.427 (scan) | +4.590 (func) | goral_chip sign-off | met |
-| goral_chip hold, func and scan | 0 ns | +0.253 | +0.081 | goral_chip sign-off | met |
-| Clock-pin slew, typical corner | 150 ps | 142 ps, none over | | goral_chip sign-off | met |
-| Flat timing, both levels, both modes | 0 ns | setup +0.042, hold +0.253 | setup +4.593, hold +0.081 | own flat timing | met |
-| Clock insertion, from the clk_core pad | 3.5 ns | 3.848 | 1.851 | own clock report | open |
-| Clock window over all sink groups | 0.6 ns | 1.786 | 0.938 | own clock report | open |
-| Hold-buffer area | under 10% | 2.55% goral_chip, 0.61% goral_qe | | own hold-buffer script | met |
-| CBR latency | 24 cycles | 21 cycles | 21 cycles | own latency script; 20 in the RTL bench | met |
+| goral_chip setup, func and scan | 0 ns | +0.013 (func), +17.511 (scan) | +4.539 (func) | goral_chip sign-off, clock-region run | met |
+| goral_chip hold, func and scan | 0 ns | +0.149 | +0.081 (func), +0.030 (scan) | goral_chip sign-off, clock-region run | met |
+| Clock-pin slew, typical corner | 150 ps | 108 ps, none over | | goral_chip sign-off, clock-region run | met |
+| Flat timing, both levels, both modes | 0 ns | setup +0.013, hold +0.149 | setup +4.541, hold +0.030 | own flat timing, clock-region run | met |
+| Clock insertion, from the clk_core pad | 3.5 ns | 3.338 | 1.504 | own clock report, clock-region run | met |
+| Clock window over all sink groups | 0.6 ns | 0.581 | 0.331 | own clock report, clock-region run | met |
+| Hold-buffer area | under 10% | 1.52% goral_chip, 0.61% goral_qe | | own hold-buffer script, clock-region run | met |
+| CBR latency | 24 cycles | 21 cycles | 21 cycles | own latency script, clock-region run; 20 in the RTL bench | met |
 | Ingress and egress rate | 3.70 cells/us | 3.7029 and 3.7029 | | bench figures | met in RTL |
 | Static IR drop, full load | 2.0% chip, 1.0% goral_qe | 1.046% VDD, 0.684% VSS (goral_chip); 0.506%, 0.083% (goral_qe) | | own power script (goral_qe sign-off: 0.073%) | met by the stand-in |
 | Power, full load | | 99.2 mW for the chip with goral_qe's 15.1 mW | | own power script | reported |
 | Cells, both levels | about 30,000 | 17,081 goral_chip and 14,534 goral_qe after synthesis | | sign-off figures | met |
-| Utilization | 52% | 52.6% placed, 55.7% routed (reported) | | own utilization script | met |
-| DRC and LVS | no marker | 0 DRC markers and LVS pass at both levels | | sign-off | met |
-| Gate-level runs | every run passes | 24 of 24 on the synthesized and final netlists | | own gate-level runs; sign-off's check fails on its own race | met by the stand-in |
-| Scan | eight chains | 8 chains of 863, 862, 863, 863, 862, 863, 1,034 and 1,033 flops (7,243), shifted on both final databases | | own scan shift simulation | met |
+| Utilization | 52% | 52.6% placed, 55.6% routed (reported) | | own utilization script, clock-region run | met |
+| DRC and LVS | no marker | 0 DRC markers and LVS pass at both levels | | sign-off (goral_chip: clock-region run) | met |
+| Gate-level runs | every run passes | 24 of 24 on the synthesized and final netlists (clock-region run) | | own gate-level runs; sign-off's check fails on its own race | met by the stand-in |
+| Scan | eight chains | 8 chains of 863, 862, 863, 863, 862, 863, 1,034 and 1,033 flops (7,243), shifted on both final databases (clock-region run) | | own scan shift simulation | met |
 | Four-state reset run | no unknown control output | 19 of 19 | | own four-state run | met |
 | Coverage | 90% | 98.9% lines, 98.2% branches (goral_chip); 98.2%, 97.4% (goral_qe) | | sign-off coverage, in CI | met |
 | Mutants, goral_chip | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | | sign-off mutants | met |
@@ -105,7 +106,8 @@ Faults of the sign-off command, each with its stand-in:
   it; the project's full-load power script (the workload on the final
   netlists, a SAIF of the measured window, analyze_power_grid from the
   supply pads) stands in. These rows were tried again with sign-off 1.6d
-  and stay.
+  on the third clean build's databases and on the clock-region run's, and
+  failed as before.
 - goral_qe's mutant check gates an SRAM's clock pin when it draws a mutant
   inside the SRAM wrapper, and its zero-delay run then takes the macro's
   clock edge after the registers that drive it. The three SRAM wrappers
