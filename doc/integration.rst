@@ -165,7 +165,8 @@ receivers. Each side of the ring has one pad each of IOVDD, VDD, VSS and
 IOVSS at positions 11 to 14. Bond all 16 and decouple each pair at its
 leads.
 
-The figures below come from the third clean build (runs/clean_build_3.rst),
+The figures below come from the clock-region run
+(runs/goral_chip_clock_regions.rst; goral_qe from the third clean build),
 with the activity of the testbench's sustained workload on the final
 netlists, at the slow corner. The typical and fast corners and the IOVDD
 supply were not analyzed.
@@ -177,13 +178,13 @@ supply were not analyzed.
      - goral_chip (with goral_qe)
      - goral_qe
    * - VDD power, workload
-     - 99.2 mW
+     - 98.0 mW
      - 15.1 mW
    * - Static drop on VDD, of 1.08 V
-     - 1.046% (limit 2.0%)
+     - 0.772% (limit 2.0%)
      - 0.506% (limit 1.0%)
    * - Static drop on VSS, of 1.08 V
-     - 0.684% (limit 2.0%)
+     - 0.620% (limit 2.0%)
      - 0.083% (limit 1.0%)
 
 Reset
@@ -420,5 +421,5 @@ for it.
      - None.
    * - Power and IR drop
      - Sign-off's power and IR checks take their activity from that run and
-       fail with it. The project's full-load script stands in: 99.2 mW at the slow corner for the chip with goral_qe's 15.1 mW, static drop 1.046% on VDD and 0.684% on VSS (goral_chip) and 0.506% and 0.083% (goral_qe) of 1.08 V.
+       fail with it. The project's full-load script stands in: 98.0 mW at the slow corner for the chip with goral_qe's 15.1 mW, static drop 0.772% on VDD and 0.620% on VSS (goral_chip) and 0.506% and 0.083% (goral_qe) of 1.08 V, on the clock-region run.
      - Use these figures for the supply design.

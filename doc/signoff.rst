@@ -840,7 +840,9 @@ with func setup +0.013 ns slow and hold +0.149 ns slow, +0.081 ns fast
 (scan hold +0.030 ns fast), the clock report with insertion 3.338 ns slow
 and 1.504 ns fast and a window of 0.581 ns slow and 0.331 ns fast, hold
 buffers 1.52% of goral_chip, 55.6% routed utilization, latency 21 cycles,
-24 of 24 gate-level runs, 19 of 19 four-state and the scan shift.
+24 of 24 gate-level runs, 19 of 19 four-state, the scan shift, and
+full-load power (98.0 mW, goral_chip's static drop 0.772% on VDD and
+0.620% on VSS).
 
 .. list-table::
    :header-rows: 1

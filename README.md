@@ -81,8 +81,8 @@ Weaknesses that stay:
 | Hold-buffer area | under 10% | 1.52% goral_chip, 0.61% goral_qe | | own hold-buffer script, clock-region run | met |
 | CBR latency | 24 cycles | 21 cycles | 21 cycles | own latency script, clock-region run; 20 in the RTL bench | met |
 | Ingress and egress rate | 3.70 cells/us | 3.7029 and 3.7029 | | bench figures | met in RTL |
-| Static IR drop, full load | 2.0% chip, 1.0% goral_qe | 1.046% VDD, 0.684% VSS (goral_chip); 0.506%, 0.083% (goral_qe) | | own power script (goral_qe sign-off: 0.073%) | met by the stand-in |
-| Power, full load | | 99.2 mW for the chip with goral_qe's 15.1 mW | | own power script | reported |
+| Static IR drop, full load | 2.0% chip, 1.0% goral_qe | 0.772% VDD, 0.620% VSS (goral_chip); 0.506%, 0.083% (goral_qe) | | own power script (goral_qe sign-off: 0.073%) | met by the stand-in |
+| Power, full load | | 98.0 mW for the chip with goral_qe's 15.1 mW | | own power script, clock-region run | reported |
 | Cells, both levels | about 30,000 | 17,081 goral_chip and 14,534 goral_qe after synthesis | | sign-off figures | met |
 | Utilization | 52% | 52.6% placed, 55.6% routed (reported) | | own utilization script, clock-region run | met |
 | DRC and LVS | no marker | 0 DRC markers and LVS pass at both levels | | sign-off (goral_chip: clock-region run) | met |
@@ -136,7 +136,7 @@ Verdicts at the release, `signoff run --release`: goral_qe SIGNOFF FAIL,
 SIGNOFF FAIL, 22 passed. Variant r1eco was signed off whole without
 --release. The release is not signed off. Its records are in
 runs/release_1_0.rst; the Status section above gives the later figures of
-the third clean build, which no release tag marks.
+the third clean build and the clock-region run, which no release tag marks.
 
 ## Using the repository
 
