@@ -63,6 +63,13 @@ Weaknesses that stay:
   revision 0.1.3; with the kit's revision 0.1.4 the third clean build's
   chip read -0.126 ns on that path (runs/flat_timing_liberty.rst), and this
   run was not timed with it.
+- The window counts the out_clk pad input in place of the out_clk divider's
+  own clock pin, which the specification's clocking section taps early by
+  its clock-to-output and pad wire; counted as a flop, the divider would
+  make the window 1.132 ns slow and 0.518 ns fast.
+- On this run the routed repair's router left a trunk net open once
+  (DRT-0206); the repair now drops that net's wire and routes again, which
+  a clean build has not exercised yet.
 - Area recovery after routing was tried and rejected on the third clean
   build: it saved 0.3% of the design area and broke the slew limit on about
   300 nets (runs/goral_chip_area_recovery.rst).
