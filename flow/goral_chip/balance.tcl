@@ -269,8 +269,17 @@ proc balance_take_leaves {pattern sinks_only} {
         # branch that the balance delays
         set kind [expr {[string match *_clock_root_regs [$net getName]] ? "regs" : "gates"}]
         dict lappend found "$name $kind" [$driver getInst]
-        # A leaf that the tree builder set beyond a macro moves to its loads
-        if {[balance_route_blocked {*}[[$driver getInst] getLocation] $x $y]} {
+        # A leaf that the tree builder set beyond a macro, or further from
+        # its loads than the reach (setup.tcl), moves to its loads. Two
+        # leaves of the fourth clean build stood at the south end of the
+        # 40 um channel between SRAM slice 6 and goral_qe, 370 um from
+        # their loads at its north end; the router took one of those nets
+        # 1.5 mm round the SRAM on Metal5 (0.39 pF for 0.11 on the
+        # clock-region run) and made the control ring 0.4 ns late.
+        lassign [[$driver getInst] getLocation] leaf_x leaf_y
+        set reach [expr {round($::chip_leaf_reach * [$block getDbUnitsPerMicron])}]
+        if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach
+            || [balance_route_blocked $leaf_x $leaf_y $x $y]} {
           lassign [balance_off_macros $x $y] x y
           balance_move [$driver getInst] $x $y
         }

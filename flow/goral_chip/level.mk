@@ -48,14 +48,19 @@ chip-finish: chip-route
 # Repair the routed database in the functional and then the scan mode, and
 # write it as the fill stage again, so that the flow's final report and GDS
 # are taken from the repaired chip.
-# Two rounds: the repair rates the nets that it changes by wire-load models
+# Three rounds: the repair rates the nets that it changes by wire-load models
 # (EST-0027), so the first round can leave a weak driver on a long net
 # (the clean build of release 1.0: setup -0.414 ns on the egress select to
 # slice 2). The second round starts from the first round's extraction, which
-# measures those nets (variant r1eco: +0.066 ns).
+# measures those nets (variant r1eco: +0.066 ns). The second round can
+# leave such a net in its turn: on the fourth clean build it drove SRAM
+# slices 0 and 2's A_ADDR[9] through 1.3 mm from a buf_2, 0.662 ns of slew
+# at the slow corner against the SRAM pin's 0.595 (electrical failed). A
+# third round from the second's extraction split it with one buffer (s8r3:
+# electrical passed, setup +0.152 ns, runs/clean_build_4.rst).
 # Ahead of them, the clock pins over the slew limit get a repeater at
 # their leaf (clock_leaf.tcl), from the typical corner's extraction.
-CHIP_ECO_ROUNDS ?= 1 2
+CHIP_ECO_ROUNDS ?= 1 2 3
 chip-eco: $(CHIP_ECO_DONE)
 $(CHIP_ECO_DONE):
 	$(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/extract.tcl RUN_LOG_NAME_STEM=goral_extract_0

@@ -131,6 +131,10 @@ set ::chip_clock_regions {
   pocket    {0 1834 1074 2389}      {0 0 250 2389}          v
 }
 
+# A leaf of the tree builder stands at most this far (um, Manhattan) from
+# the centre of its loads; one further away is moved to them
+set ::chip_leaf_reach 100.0
+
 # Clock branches whose flops arrive more than this (ns) ahead of the latest
 # branch are delayed
 set ::chip_branch_window 0.15
