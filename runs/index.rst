@@ -379,3 +379,33 @@ of each run is beside this table.
      - -
      - 0 markers, LVS pass
      - 616,337
+   * - clean_build_4, goral_qe
+     - 7a8e045 (make signoff on a clean checkout)
+     - goral_qe
+     - whole flow and sign-off with --record, bit for bit as clean_build_3: SIGNOFF PASS, 28 passed; --release PASS, 29 passed
+     - +0.394
+     - 0.000
+     - +0.098 fast
+     - -
+     - 0 markers, LVS pass
+     - 275,246
+   * - clean_build_4, goral_chip
+     - 7a8e045 (make signoff on a clean checkout)
+     - goral_chip
+     - whole flow with clock regions, clock leaf stage and two repair rounds, sign-off with --record: SIGNOFF FAIL, 26 passed, failed electrical (two SRAM address pins, 0.662 ns slew), open gatesim, power, ir; own clock report fails (window 0.805 ns slow)
+     - +0.152
+     - 0.000
+     - +0.057 fast (scan)
+     - -
+     - 0 markers, LVS pass
+     - 616,530
+   * - clean_build_4, variant s8r3
+     - 7a8e045 with a third repair round
+     - goral_chip
+     - third repair round on the build's routed database, sign-off --only parasitics, electrical, slack: all pass (electrical 19 of 19)
+     - +0.152
+     - 0.000
+     - +0.057 fast (scan)
+     - -
+     - -
+     - -
