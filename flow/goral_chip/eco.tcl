@@ -67,6 +67,52 @@ proc eco_summary {label} {
 
 eco_summary before
 
+# Stop when the extraction shows nothing to repair
+# Limit misses at the pads' bond pins (the 10 pF board loads) are left out,
+# as sign-off's electrical check leaves them.
+proc eco_internal_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set misses 0
+  foreach line [split $text "\n"] {
+    if {[string match *VIOLATED* $line] && ![string match u_pad_*/pad* [string trim $line]]} {
+      incr misses
+    }
+  }
+  return $misses
+}
+if {$mode in {func scan}} {
+  set clean 1
+  foreach corner $::env(CORNERS) {
+    foreach side {max min} {
+      if {[lindex [corner_slack $corner $side] 0] < 0.0} {
+        set clean 0
+      }
+    }
+  }
+  set misses [eco_internal_misses]
+  puts "ECO before: $misses slew and capacitance misses inside the pad ring"
+  if {$misses} {
+    set clean 0
+  }
+  set stamp $::env(RESULTS_DIR)/goral_eco_clean_$mode
+  file delete $stamp
+  if {!$clean && [info exists ::env(ECO_CHECK_ONLY)] && $::env(ECO_CHECK_ONLY)} {
+    puts "ECO: $mode mode not clean on the extraction, and this round is a check alone"
+    exit
+  }
+  if {$clean} {
+    puts "ECO: $mode mode clean on the extraction, nothing repaired"
+    close [open $stamp w]
+    # The scan pass reads the functional pass's database
+    if {$mode eq "func"} {
+      write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    }
+    exit
+  }
+}
+
 # Record every instance and its master, and the pins of every net
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {
@@ -119,6 +165,18 @@ if {$mode eq "recover"} {
 set ::env(SKIP_BUFFER_REMOVAL) 1
 remove_fillers
 global_route -start_incremental
+
+# Estimate the nets that the repair changes from placement, with the
+# fitted layer wire model, and the others from the extraction read again
+# over the estimates. Without an estimate the repair falls back on
+# wire-load models (EST-0027); on the fifth clean build these let each
+# round leave a weak gate on a long net, and the rounds did not converge
+# (runs/clean_build_5.rst). The routed chip's global routes are not whole
+# (RSZ-0074), so the global-route estimate is not used.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
+}
 if {$mode eq "func"} {
   repair_design_helper
   repair_timing_helper -setup

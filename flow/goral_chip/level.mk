@@ -48,32 +48,50 @@ chip-finish: chip-route
 # Repair the routed database in the functional and then the scan mode, and
 # write it as the fill stage again, so that the flow's final report and GDS
 # are taken from the repaired chip.
-# Three rounds: the repair rates the nets that it changes by wire-load models
-# (EST-0027), so the first round can leave a weak driver on a long net
-# (the clean build of release 1.0: setup -0.414 ns on the egress select to
-# slice 2). The second round starts from the first round's extraction, which
-# measures those nets (variant r1eco: +0.066 ns). The second round can
-# leave such a net in its turn: on the fourth clean build it drove SRAM
-# slices 0 and 2's A_ADDR[9] through 1.3 mm from a buf_2, 0.662 ns of slew
-# at the slow corner against the SRAM pin's 0.595 (electrical failed). A
-# third round from the second's extraction split it with one buffer (s8r3:
-# electrical passed, setup +0.152 ns, runs/clean_build_4.rst).
+# Rounds until the extraction is clean. Each round's repair can still
+# leave a weak driver on a long net that only the next extraction sees:
+# with wire-load models for the changed nets (EST-0027) the clean build of
+# release 1.0 read -0.414 ns on the egress select to slice 2 after one
+# round, the fourth clean build 0.662 ns of slew at SRAM slices 0 and 2's
+# A_ADDR[9] after two, and the fifth -0.338 ns on slice 2's word select
+# after three, with rounds four and five at -0.096 and -0.251 ns. The
+# changed nets are now estimated from placement (eco.tcl); from the fifth
+# build's third round, round four repaired to +0.282 ns by estimate and
+# round five's extraction read +0.274 ns and stopped (variant s9eco2,
+# runs/clean_build_5.rst). A round whose extraction shows no slack or
+# limit miss in either mode stops the loop, and the last round allowed is
+# a check alone.
 # Ahead of them, the clock pins over the slew limit get a repeater at
 # their leaf (clock_leaf.tcl), from the typical corner's extraction.
-CHIP_ECO_ROUNDS ?= 1 2 3
+CHIP_ECO_ROUNDS ?= 1 2 3 4 5 6
 chip-eco: $(CHIP_ECO_DONE)
 $(CHIP_ECO_DONE):
 	$(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/extract.tcl RUN_LOG_NAME_STEM=goral_extract_0
 	$(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/clock_leaf.tcl RUN_LOG_NAME_STEM=goral_clock_leaf CORNERS=typ
 	$(CHIP_ORFS) FLOW_VARIANT=$(CHIP_VARIANT) do-6_report
-	for round in $(CHIP_ECO_ROUNDS); do \
-	  $(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/extract.tcl RUN_LOG_NAME_STEM=goral_extract_$$round && \
-	  $(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/eco.tcl RUN_LOG_NAME_STEM=goral_eco_$$round ECO_MODE=func && \
-	  $(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/eco.tcl RUN_LOG_NAME_STEM=goral_eco_scan_$$round ECO_MODE=scan && \
-	  $(CHIP_ORFS) FLOW_VARIANT=$(CHIP_VARIANT) do-6_report || exit 1; \
-	done
+	$(MAKE) --no-print-directory chip-eco-rounds
 	$(CHIP_ORFS) FLOW_VARIANT=$(CHIP_VARIANT) do-gds
 	touch $@
+
+CHIP_ECO_CLEAN = $(CHIP_RESULTS)/$(CHIP_VARIANT)/goral_eco_clean
+.PHONY: chip-eco-rounds
+chip-eco-rounds:
+	@last=$(lastword $(CHIP_ECO_ROUNDS)); \
+	for round in $(CHIP_ECO_ROUNDS); do \
+	  $(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/extract.tcl RUN_LOG_NAME_STEM=goral_extract_$$round || exit 1; \
+	  if [ $$round = $$last ]; then ECO_CHECK_ONLY=1; else ECO_CHECK_ONLY=0; fi; \
+	  $(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/eco.tcl RUN_LOG_NAME_STEM=goral_eco_$$round \
+	    ECO_MODE=func ECO_CHECK_ONLY=$$ECO_CHECK_ONLY || exit 1; \
+	  $(CHIP_RUN) RUN_SCRIPT=$(CURDIR)/flow/goral_chip/eco.tcl RUN_LOG_NAME_STEM=goral_eco_scan_$$round \
+	    ECO_MODE=scan ECO_CHECK_ONLY=$$ECO_CHECK_ONLY || exit 1; \
+	  if [ -f $(CHIP_ECO_CLEAN)_func ] && [ -f $(CHIP_ECO_CLEAN)_scan ]; then \
+	    echo "ECO: clean on the extraction of round $$round"; exit 0; \
+	  fi; \
+	  if [ $$round = $$last ]; then \
+	    echo "ECO: slack or limit misses left after round $$round, see goral_eco_$$round.log"; exit 0; \
+	  fi; \
+	  $(CHIP_ORFS) FLOW_VARIANT=$(CHIP_VARIANT) do-6_report || exit 1; \
+	done
 
 # Area recovery trial on a finished variant, outside the default flow
 # Cells on paths with setup slack above the margin are downsized on the
