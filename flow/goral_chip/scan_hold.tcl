@@ -127,8 +127,17 @@ foreach port [get_ports -quiet [all_inputs -no_clocks]] {
   set location [list [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads] / $dbu}] \
     [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads] / $dbu}]]
 
+  # A buffer drives the pad net's loads, and the delay cells sit between
+  # the pad and that buffer with one load each. A delay cell on the whole
+  # net (0.57 pF) ran at 3.6 ns of slew, so the global route's repair took
+  # 6 of 103 for buffers on the fifth clean build and the routed chip
+  # missed scan hold by 1.1 ns at slow on 60 ingress capture flops.
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[[$pad findITerm p2c] getNet] getName]] \
+    -location $location -buffer_name ${label}_scan_drive -net_name ${label}_scan_driven
+  estimate_parasitics -placement
+
   # Measure one cell, then add the rest at once
-  set slack $start
+  set slack [port_min_slack $port]
   set count 0
   set step 0.0
   while {$slack < $::env(SCAN_HOLD_MARGIN) && $count < 12} {
@@ -144,6 +153,15 @@ foreach port [get_ports -quiet [all_inputs -no_clocks]] {
     if {$step == 0.0} {
       set step [expr {max(0.1, $slack - $previous)}]
     }
+  }
+  set net [[$pad findITerm p2c] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_dlygate4sd3_1"} break
+    lappend ::scan_input_delays [get_cells [$inst getName]]
+    set net [[$inst findITerm X] getNet]
   }
   incr total $count
   puts [format "Scan hold: %-14s %.3f ns to %.3f ns by %d delay cells" $name $start $slack $count]
@@ -163,7 +181,7 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# Keep the scan input delays from repair
+# Keep the scan input and tester input delays from repair
 # They are kept only once their supply pins are joined, since
 # global_connect passes over a kept cell.
 foreach cell $::scan_input_delays {
