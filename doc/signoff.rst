@@ -830,19 +830,12 @@ failing on bad inputs.
 Results
 -------
 
-The checks last ran on the clock-region run
-(runs/goral_chip_clock_regions.rst): goral_chip rebuilt from the tree
-onward at commit 7f477e5 on the third clean build's placement, with
-goral_qe of the third clean build. The table below is the third clean
-build's (runs/clean_build_3.rst, ``make signoff`` on a clean checkout of
-commit aac8680); on the clock-region run every check passed, flat timing
-with func setup +0.013 ns slow and hold +0.149 ns slow, +0.081 ns fast
-(scan hold +0.030 ns fast), the clock report with insertion 3.338 ns slow
-and 1.504 ns fast and a window of 0.581 ns slow and 0.331 ns fast, hold
-buffers 1.52% of goral_chip, 55.6% routed utilization, latency 21 cycles,
-24 of 24 gate-level runs, 19 of 19 four-state, the scan shift, and
-full-load power (98.0 mW, goral_chip's static drop 0.772% on VDD and
-0.620% on VSS).
+The checks last ran in the fifth clean build (runs/clean_build_5.rst,
+``make signoff`` on a clean checkout of commit 029ea00), and the table is
+its. Flat timing fails on the one endpoint where sign-off's slack check
+failed; every other check passed, the clock report among them for the
+first time on a clean build. The earlier clock-region run
+(runs/goral_chip_clock_regions.rst) had passed every check.
 
 .. list-table::
    :header-rows: 1
@@ -851,37 +844,36 @@ full-load power (98.0 mW, goral_chip's static drop 0.772% on VDD and
      - Result
      - Figures
    * - flat timing
-     - pass
-     - func setup +0.042 ns slow, +4.593 ns fast; hold +0.253 ns slow,
-       +0.081 ns fast; scan setup +17.427 ns slow
-   * - clock report
      - fail
-     - insertion 3.848 ns slow (control ring), 1.851 ns fast; window
-       1.786 ns slow, 0.938 ns fast
+     - func setup -0.337 ns slow (slice 2's word select), +4.523 ns fast;
+       hold +0.149 ns slow, +0.080 ns fast; scan setup +17.436 ns slow
+   * - clock report
+     - pass
+     - insertion 3.312 ns slow, 1.495 ns fast; window 0.519 ns slow,
+       0.307 ns fast
    * - latency
      - pass
      - 21 cycles at both corners (limit 24)
    * - utilization
      - pass
-     - 52.6% placed, 55.7% routed (reported)
+     - 52.6% placed, 55.6% routed (reported)
    * - hold buffers
      - pass
-     - 2.55% goral_chip, 0.61% goral_qe
-   * - gate-level runs
-     - pass
-     - 24 of 24
+     - 1.60% goral_chip, 0.61% goral_qe
    * - four-state
      - pass
      - 19 of 19
+   * - gate-level runs
+     - pass
+     - 24 of 24
    * - scan shift
      - pass
      - 8 chains, 7,243 flops
    * - power
      - pass
-     - 99.23 mW, VDD 1.046%, VSS 0.684% (chip); 15.14 mW, VDD 0.506%,
+     - 97.64 mW, VDD 0.770%, VSS 0.599% (chip); 15.14 mW, VDD 0.506%,
        VSS 0.083% (goral_qe)
    * - area report
      - pass
-     - 52.26% at the floorplan and 55.68% routed
-
+     - cells and area by class at every stage
 The misses stand in signoff/pending under the names of the checks.

@@ -409,3 +409,63 @@ of each run is beside this table.
      - -
      - -
      - -
+   * - clean_build_5, goral_qe
+     - 029ea00 (make signoff on a clean checkout)
+     - goral_qe
+     - whole flow and sign-off with --record, as clean_build_4: SIGNOFF PASS, 28 passed
+     - +0.394
+     - 0.000
+     - +0.098 fast
+     - -
+     - 0 markers, LVS pass
+     - 275,246
+   * - clean_build_5, goral_chip
+     - 029ea00 (make signoff on a clean checkout)
+     - goral_chip
+     - whole flow with the leaf reach and three repair rounds, sign-off with --record: SIGNOFF FAIL, 26 passed, failed slack (one endpoint), open gatesim, power, ir; own clock report passes (insertion 3.312 ns, window 0.519 ns slow), flat timing fails on the same endpoint
+     - -0.337
+     - -0.337
+     - +0.080 fast
+     - -
+     - 0 markers, LVS pass
+     - 617,212
+   * - clean_build_5, variant off
+     - 029ea00 with the leaf reach out of use
+     - goral_chip
+     - tree and global route on the build's placement: window 0.989 ns slow after the balance, as clean_build_4
+     - -
+     - -
+     - -
+     - none
+     - -
+     - -
+   * - clean_build_5, variant sh
+     - 7bd404a (scan hold with kept delays)
+     - goral_chip
+     - tree and global route on the build's placement: 107 delay cells kept, scan hold +0.71 ns slow and +0.27 ns fast by placement estimate, window 0.334 ns slow
+     - +0.081
+     - -
+     - +0.057 fast
+     - none
+     - -
+     - -
+   * - clean_build_5, variant s9eco
+     - 029ea00, rounds 4 to 6 with wire-load models
+     - goral_chip
+     - routed repair rounds from the build's routed database: -0.338, -0.096, -0.251 ns on the extraction before rounds 4, 5 and 6; not converged
+     - -0.251
+     - -0.251
+     - +0.080 fast
+     - -
+     - -
+     - -
+   * - clean_build_5, variant s9eco2
+     - 70a360c, rounds 4 and 5 with placement estimates
+     - goral_chip
+     - routed repair from the build's routed database: round 4 repaired, round 5's extraction clean; sign-off: 23 passed at the time of writing, slack 42 of 42 and electrical 19 of 19, DRC and LVS unfinished
+     - +0.274
+     - 0.000
+     - +0.080 fast
+     - -
+     - unfinished
+     - -

@@ -10,99 +10,116 @@ admits or discards each cell against its pools, and schedules the egress.
 The core clock is 103.68 MHz, and each bus carries 3.70 million cells per
 second.
 
-![Routed goral_chip of the clock-region run](runs/goral_chip_clock_regions.png)
+![Routed goral_chip of the fifth clean build](runs/clean_build_5.png)
 
-The picture shows goral_chip as routed in the clock-region run
-(runs/goral_chip_clock_regions.rst): the seven line-slice SRAMs in three
-rows, goral_qe in the north-east, and the 96 pads.
+The picture shows goral_chip as routed in the fifth clean build
+(runs/clean_build_5.rst): the seven line-slice SRAMs in three rows,
+goral_qe in the north-east, and the 96 pads.
 
 ## Status
 
-The design is not signed off: goral_qe reads SIGNOFF PASS, and goral_chip
-reads SIGNOFF OPEN, 27 passed, with only faults of the sign-off command left
-open. goral_chip's figures below come from the clock-region run
-(runs/goral_chip_clock_regions.rst): at commit 7f477e5, goral_chip's tree,
-routes, routed repair and GDS were built again on the third clean build's
-placement, signed off with `--record`, and the project's own checks ran on
-those databases. goral_qe's figures, and goral_chip's synthesis, floorplan
-and placement, come from the third clean build (runs/clean_build_3.rst,
-`make signoff` on a clean checkout of commit aac8680, 4 h 4 min), whose
-inputs to those stages are unchanged since. No clean build of 7f477e5 has
-run yet, and `make views` ran on the third clean build's databases only.
+The design is not signed off. goral_qe reads SIGNOFF PASS. The latest clean
+build, `make signoff` on a clean checkout of commit 029ea00 (the fifth,
+runs/clean_build_5.rst), read SIGNOFF FAIL for goral_chip, 26 passed:
+setup missed by 0.337 ns at the slow corner on one endpoint (slice 2's word
+select from the egress fill entry), with gatesim, power and ir open on
+faults of the command. Its own clock report passed for the first time on a
+clean build (insertion 3.312 ns, window 0.519 ns at slow). The figures
+below come from that build unless a row names another run.
 
-- goral_qe: SIGNOFF PASS, 28 checks passed; with `--release`, SIGNOFF
-  PASS, 29 passed (third clean build).
-- goral_chip: SIGNOFF OPEN, 27 checks passed; open only gatesim, power and
-  ir, on faults of the command, each with its stand-in below. Setup and hold
-  in both modes at every corner, clock-pin slew (108 ps at the typical
-  corner), the electrical limits, the power grid, DRC (0 markers), LVS and
-  levels pass.
-- The project's own checks: all pass, the clock report among them.
+Two flow changes followed the build and have not run in a clean build yet:
 
-Closed: setup and hold in both modes at every corner, flat timing of both
-levels, clock insertion and window at both corners, clock-pin slew, the
-electrical limits, placement, routing, DRC, LVS, antennas, extraction,
-crossings, the power grid, utilization of the placed chip, latency, the
-hold-buffer area, the scan chains, and full-load power and static drop by
-the project's own script. Open, each in signoff/pending: the faults of the
-sign-off command below, each with its stand-in.
+- The routed repair estimates the nets that it changes from placement
+  instead of wire-load models, and runs rounds until an extraction is
+  clean (commit 70a360c). From the build's routed database it closed the
+  setup miss in one round (+0.274 ns on the next extraction), in variant
+  s9eco2; at the time of writing 23 checks had passed, slack 42 of 42 (setup
+  +0.275 ns slow, +3.936 ns typical, +4.521 ns fast; hold +0.149, +0.123
+  and +0.080 ns) and electrical 19 of 19 among them, with gatesim, power
+  and ir open on the command's faults and DRC still running; LVS had not
+  reported.
+- The tester input delays drive one buffer each and are kept from repair
+  (commit 7bd404a), so that scan hold is met before routing instead of by
+  the routed repair; judged at the global route on the build's placement.
 
-The clock targets were met on the fourth attempt: each band that the macros
-leave free drives its leaves from a tree of its own, fed from the trunk
-along the band, so that no clock wire crosses a macro row. The clock report
-itself had read goral_qe's registers from its view's clock tree paths, whose
-minimum is an SRAM's clock pin; it now reads them from a flat session of
-both levels (runs/goral_chip_clock_regions.rst).
+- goral_qe: SIGNOFF PASS, 28 checks passed, bit for bit as in the third
+  and fourth clean builds; with `--release`, SIGNOFF PASS, 29 passed (third
+  and fourth clean builds).
+- goral_chip: SIGNOFF FAIL, 26 checks passed; failed slack; open gatesim,
+  power and ir, on faults of the command, each with its stand-in below.
+  Hold in both modes at every corner, setup at the typical and fast
+  corners and in scan mode, clock-pin slew (117 ps at the typical corner),
+  the electrical limits, the power grid, DRC (0 markers), LVS and levels
+  pass.
+- The project's own checks: flat timing fails on the same endpoint; the
+  clock report and every other own check pass.
+
+Closed on the clean build: hold in both modes at every corner, setup in
+scan mode and at the typical and fast corners, clock insertion and window
+at both corners, clock-pin slew, the electrical limits, placement, routing,
+DRC, LVS, antennas, extraction, crossings, the power grid, utilization of
+the placed chip, latency and the hold-buffer area. Open: functional setup
+at the slow corner (0.337 ns, one endpoint), to be closed by the routed
+repair of commit 70a360c in the next clean build; and, in signoff/pending,
+the faults of the sign-off command below, each with its stand-in.
+
+The clock targets were met on a clean build after the tree's leaves were
+moved to their loads: a leaf standing more than 100 um from its loads'
+centre moves there (commit 029ea00). On the fourth clean build two leaves
+stood 370 um from their loads at the far end of the channel between SRAM
+slice 6 and goral_qe, and the router took one leaf net round the SRAM
+(window 0.805 ns). The same build with the rule out of use repeats that
+miss exactly (runs/clean_build_5.rst).
 
 Weaknesses that stay:
 
-- The margins are thin: the slow-corner window is 0.581 ns against 0.6 ns,
-  and the worst setup path (the egress fill entry to slice 2's word select)
-  has +0.013 ns, less than the difference between the two revisions of the
-  cell Liberty on this machine. The flow and sign-off read the platform's
-  revision 0.1.3; with the kit's revision 0.1.4 the third clean build's
-  chip read -0.126 ns on that path (runs/flat_timing_liberty.rst), and this
-  run was not timed with it.
+- The worst setup path, egress fill entry to slice 2's word select, is the
+  same in every build and has little margin (+0.013 to +0.274 ns when met).
+  The flow and sign-off read the platform's cell Liberty revision 0.1.3;
+  with the kit's revision 0.1.4 the clock-region run read -0.171 ns on it
+  (+0.013 ns with 0.1.3), and no later run was timed with 0.1.4.
 - The window counts the out_clk pad input in place of the out_clk divider's
   own clock pin, which the specification's clocking section taps early by
-  its clock-to-output and pad wire; counted as a flop, the divider would
-  make the window 1.132 ns slow and 0.518 ns fast.
-- On this run the routed repair's router left a trunk net open once
-  (DRT-0206); the repair now drops that net's wire and routes again, which
-  a clean build has not exercised yet.
+  its clock-to-output and pad wire; counted as a flop, the divider (2.212
+  ns slow, 0.987 ns fast) would make this build's window 1.100 ns slow and
+  0.508 ns fast.
+- The routed repair's convergence loop and the kept tester input delays
+  have not run in a clean build; each was judged on this build's
+  databases only.
 - Area recovery after routing was tried and rejected on the third clean
   build: it saved 0.3% of the design area and broke the slew limit on about
   300 nets (runs/goral_chip_area_recovery.rst).
 
 | Target | Limit | Slow corner | Fast corner | Source | State |
 |---|---|---|---|---|---|
-| goral_qe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; --release PASS, 29 passed | | sign-off | met |
-| goral_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open gatesim, power, ir (tool faults) | | sign-off, clock-region run | open on tool faults |
+| goral_qe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; --release PASS, 29 passed (fourth clean build) | | sign-off | met |
+| goral_chip sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; failed slack; open gatesim, power, ir (tool faults) | | sign-off | open |
+| goral_chip sign-off after the routed repair of 70a360c | SIGNOFF PASS | 23 passed, DRC and LVS unfinished at the time of writing; slack 42 of 42 (setup +0.275, hold +0.149 slow, +0.080 fast), electrical 19 of 19; open gatesim, power, ir (tool faults) | | sign-off, variant s9eco2 | partial |
 | goral_qe setup and hold, func and scan | 0 ns | setup +0.394, hold +0.345 | setup +2.367, hold +0.098 | goral_qe sign-off | met |
-| goral_chip setup, func and scan | 0 ns | +0.013 (func), +17.511 (scan) | +4.539 (func) | goral_chip sign-off, clock-region run | met |
-| goral_chip hold, func and scan | 0 ns | +0.149 | +0.081 (func), +0.030 (scan) | goral_chip sign-off, clock-region run | met |
-| Clock-pin slew, typical corner | 150 ps | 108 ps, none over | | goral_chip sign-off, clock-region run | met |
-| Flat timing, both levels, both modes | 0 ns | setup +0.013, hold +0.149 | setup +4.541, hold +0.030 | own flat timing, clock-region run | met |
-| Clock insertion, from the clk_core pad | 3.5 ns | 3.338 | 1.504 | own clock report, clock-region run | met |
-| Clock window over all sink groups | 0.6 ns | 0.581 | 0.331 | own clock report, clock-region run | met |
-| Hold-buffer area | under 10% | 1.52% goral_chip, 0.61% goral_qe | | own hold-buffer script, clock-region run | met |
-| CBR latency | 24 cycles | 21 cycles | 21 cycles | own latency script, clock-region run; 20 in the RTL bench | met |
+| goral_chip setup, func and scan | 0 ns | -0.337 (func, one endpoint), +17.436 (scan); +0.274 (func) in variant s9eco2 | +4.521 (func) | goral_chip sign-off | open at slow func |
+| goral_chip hold, func and scan | 0 ns | +0.149 | +0.080 (func and scan) | goral_chip sign-off | met |
+| Clock-pin slew, typical corner | 150 ps | 117 ps, none over | | goral_chip sign-off | met |
+| Flat timing, both levels, both modes | 0 ns | setup -0.337 (func), hold +0.149 | setup +4.523, hold +0.080 | own flat timing | open at slow func |
+| Clock insertion, from the clk_core pad | 3.5 ns | 3.312 | 1.495 | own clock report | met |
+| Clock window over all sink groups | 0.6 ns | 0.519 | 0.307 | own clock report | met |
+| Hold-buffer area | under 10% | 1.60% goral_chip, 0.61% goral_qe | | own hold-buffer script | met |
+| CBR latency | 24 cycles | 21 cycles | 21 cycles | own latency script; 20 in the RTL bench | met |
 | Ingress and egress rate | 3.70 cells/us | 3.7029 and 3.7029 | | bench figures | met in RTL |
-| Static IR drop, full load | 2.0% chip, 1.0% goral_qe | 0.772% VDD, 0.620% VSS (goral_chip); 0.506%, 0.083% (goral_qe) | | own power script (goral_qe sign-off: 0.073%) | met by the stand-in |
-| Power, full load | | 98.0 mW for the chip with goral_qe's 15.1 mW | | own power script, clock-region run | reported |
+| Static IR drop, full load | 2.0% chip, 1.0% goral_qe | 0.770% VDD, 0.599% VSS (goral_chip); 0.506%, 0.083% (goral_qe) | | own power script (goral_qe sign-off: 0.073%) | met by the stand-in |
+| Power, full load | | 97.6 mW for the chip with goral_qe's 15.1 mW | | own power script | reported |
 | Cells, both levels | about 30,000 | 17,081 goral_chip and 14,534 goral_qe after synthesis | | sign-off figures | met |
-| Utilization | 52% | 52.6% placed, 55.6% routed (reported) | | own utilization script, clock-region run | met |
-| DRC and LVS | no marker | 0 DRC markers and LVS pass at both levels | | sign-off (goral_chip: clock-region run) | met |
-| Gate-level runs | every run passes | 24 of 24 on the synthesized and final netlists (clock-region run) | | own gate-level runs; sign-off's check fails on its own race | met by the stand-in |
-| Scan | eight chains | 8 chains of 863, 862, 863, 863, 862, 863, 1,034 and 1,033 flops (7,243), shifted on both final databases (clock-region run) | | own scan shift simulation | met |
+| Utilization | 52% | 52.6% placed, 55.6% routed (reported) | | own utilization script | met |
+| DRC and LVS | no marker | 0 DRC markers and LVS pass at both levels | | sign-off | met |
+| Gate-level runs | every run passes | 24 of 24 on the synthesized and final netlists | | own gate-level runs; sign-off's check fails on its own race | met by the stand-in |
+| Scan | eight chains | 8 chains of 863, 862, 863, 863, 862, 863, 1,034 and 1,033 flops (7,243), shifted on both final databases | | own scan shift simulation | met |
 | Four-state reset run | no unknown control output | 19 of 19 | | own four-state run | met |
 | Coverage | 90% | 98.9% lines, 98.2% branches (goral_chip); 98.2%, 97.4% (goral_qe) | | sign-off coverage, in CI | met |
 | Mutants, goral_chip | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | | sign-off mutants | met |
 | Mutants, goral_qe | 85% of 30, 70% of 20 | 26 of 30, 16 of 20; second seed 26 of 30, 20 of 20 with the testbench of 65c29f6 | | sign-off mutants | met |
 
 The second-seed mutant figure of goral_qe comes from a run of the mutant
-check alone at commit 65c29f6 (doc/verification.rst); the build ran the
-testbench of aac8680, which caught 24 of 30 of that draw.
+check alone at commit 65c29f6 (doc/verification.rst); the clean builds ran
+the first seed only.
 
 Faults of the sign-off command, each with its stand-in:
 
@@ -113,8 +130,8 @@ Faults of the sign-off command, each with its stand-in:
   it; the project's full-load power script (the workload on the final
   netlists, a SAIF of the measured window, analyze_power_grid from the
   supply pads) stands in. These rows were tried again with sign-off 1.6d
-  on the third clean build's databases and on the clock-region run's, and
-  failed as before.
+  on the third clean build's databases, on the clock-region run's and in
+  the fifth clean build, and failed as before.
 - goral_qe's mutant check gates an SRAM's clock pin when it draws a mutant
   inside the SRAM wrapper, and its zero-delay run then takes the macro's
   clock edge after the registers that drive it. The three SRAM wrappers
@@ -166,12 +183,13 @@ check with its bad-input cases, goral_chip's synthesis, and `signoff run
 --early` on both levels. It took about 6 minutes on a clean clone of commit
 65c29f6, beside a running build.
 
-Full build and sign-off, from a clean checkout (4 h 4 min on this machine
-at commit aac8680: 1 h 54 min of flows, 1 h 14 min of sign-off and 55 min
-of own checks. Run one chip sign-off at a time, since it takes 18 GB):
+Full build and sign-off, from a clean checkout (5 h 32 min on this machine
+at commit 029ea00: 2 h 38 min of flows, 1 h 37 min of sign-off and 1 h 17
+min of own checks. Run one chip sign-off at a time, since it takes 18 GB):
 
     make signoff        # both flows, clock leaf repeaters, the routed repair
-                        # twice, seal ring, fill, GDS,
+                        # in rounds until its extraction is clean, seal
+                        # ring, fill, GDS,
                         # signoff run --record on goral_qe then goral_chip,
                         # and the project's own checks
     make views          # hand-off views into build/views
