@@ -185,7 +185,26 @@ if {$mode eq "recover"} {
   repair_timing -recover_power $::env(ECO_RECOVER_PERCENT) -setup_margin $::env(ECO_RECOVER_MARGIN) -verbose
   eco_summary recovered
 }
+
+# Release the kept cells for the hold repair alone
+# The hold repair adds a buffer ahead of a path's violating loads, and a
+# kept load is passed over: where the only loads were the tester input
+# delay chain's first cell, the repair stopped with RSZ-3009 (insert_buffer
+# failed on the pad's p2c pin, in_data[4], scan pass of the sixth clean
+# build's first round). The hold repair only adds buffers and sizes the
+# ones it adds, so the chains stay as built and are kept again after it.
+set released {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend released $inst
+  }
+}
 repair_timing_helper -hold
+foreach inst $released {
+  $inst setDoNotTouch 1
+}
+puts "ECO: [llength $released] kept cells released for the hold repair and kept again"
 
 # Legalize the new and resized cells and drop the wires of changed nets
 # Only cells that are new or have another master move. A net whose pins
