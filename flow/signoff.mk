@@ -25,15 +25,24 @@ define own_check_steps
 	$(SIGNOFF_STEP) area $(MAKE) --no-print-directory area-report CHIP_VARIANT=$(CHIP_VARIANT) QE_VARIANT=$(QE_VARIANT) AREA_OUT=$(OWN_CHECKS_OUT)/area
 endef
 
-.PHONY: own-checks signoff
+.PHONY: own-checks own-check-steps signoff
 own-checks:
 	mkdir -p $(OWN_CHECKS_OUT) && rm -f $(OWN_CHECKS_OUT)/summary.txt
-	$(own_check_steps)
+	$(MAKE) --no-print-directory own-check-steps
 	$(SIGNOFF_SCRIPTS)/summary.sh
+
+own-check-steps:
+	$(own_check_steps)
 
 # Rebuild both levels from nothing to GDS, sign each off, then run the
 # project's own checks. The sign-off configurations read the base variants,
 # so those are the ones rebuilt.
+# goral_qe's sign-off runs beside the chip flow, which reads only its
+# views and GDS, and the own checks beside goral_chip's sign-off, which
+# they do not read. Run one after the other, the fifth clean build took
+# 5 h 32 min, of which goral_qe's sign-off took 15 min and the own checks
+# 77 min. Each sign-off's output goes to its own file under
+# build/own_checks, its verdict to the summary.
 signoff: QE_VARIANT = base
 signoff: CHIP_VARIANT = base
 signoff:
@@ -42,8 +51,12 @@ signoff:
 	rm -rf $(CHIP_WORK_HOME)/*/ihp-sg13g2/goral_chip/base
 	$(SIGNOFF_STEP) goral_qe_flow $(MAKE) --no-print-directory qe-finish QE_VARIANT=base
 	$(SIGNOFF_STEP) goral_qe_views $(MAKE) --no-print-directory qe-views QE_VARIANT=base
-	$(SIGNOFF_STEP) goral_chip_flow $(MAKE) --no-print-directory chip-finish CHIP_VARIANT=base
-	$(SIGNOFF_STEP) goral_qe_signoff signoff run signoff/goral_qe.toml --record
-	$(SIGNOFF_STEP) goral_chip_signoff signoff run signoff/goral_chip.toml --record
-	$(own_check_steps)
+	$(SIGNOFF_STEP) goral_qe_signoff signoff run signoff/goral_qe.toml --record \
+	  > $(OWN_CHECKS_OUT)/goral_qe_signoff.out 2>&1 & \
+	$(SIGNOFF_STEP) goral_chip_flow $(MAKE) --no-print-directory chip-finish CHIP_VARIANT=base; \
+	wait $$!
+	$(SIGNOFF_STEP) goral_chip_signoff signoff run signoff/goral_chip.toml --record \
+	  > $(OWN_CHECKS_OUT)/goral_chip_signoff.out 2>&1 & \
+	$(MAKE) --no-print-directory own-check-steps QE_VARIANT=base CHIP_VARIANT=base; \
+	wait $$!
 	$(SIGNOFF_SCRIPTS)/summary.sh
