@@ -469,3 +469,23 @@ of each run is beside this table.
      - -
      - unfinished
      - -
+   * - clean_build_6, goral_chip
+     - 4d09a52 (make signoff on a clean checkout)
+     - goral_chip
+     - chip flow stopped in the first round's scan pass of the routed repair (RSZ-3009: the hold repair found no load to buffer on a tester input's pad net, whose only load is a kept delay cell); goral_qe SIGNOFF PASS, 28 passed
+     - -0.912, before round 1
+     - -0.912
+     - -0.051 fast (scan), before round 1
+     - -
+     - -
+     - -
+   * - clean_build_6, s10 resumed
+     - 311ba08 applied to the build's checkout
+     - goral_chip
+     - routed repair resumed from the failed pass on the build's databases: round 2's extraction clean in both modes; sign-off 27 passed, every design check passes (DRC 0 markers, LVS pass), open gatesim, power, ir, failed record only (compared with the build's unrepaired figures); own flat timing and clock report pass (window 0.529 ns slow)
+     - +0.103
+     - 0.000
+     - +0.080 fast
+     - -
+     - 0 markers, LVS pass
+     - 616,938
