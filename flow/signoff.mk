@@ -11,11 +11,15 @@ CHIP_FINAL = $(CHIP_WORK_HOME)/results/ihp-sg13g2/goral_chip/$(CHIP_VARIANT)
 # run lists all that misses. The scan shift simulation reads netlists that
 # its own export writes from both final databases, with their chain lists.
 SCAN_NETLISTS = $(OWN_CHECKS_OUT)/scan_netlists
-define own_check_steps
+# Flat timing, the clock report and the latency check read goral_chip's
+# last sign-off run (its report and extraction), so they run after it.
+define own_check_steps_after_signoff
 	$(SIGNOFF_STEP) flat_timing $(OWN_CHECKS_ENV) python3 $(SIGNOFF_SCRIPTS)/flat_timing.py
 	$(SIGNOFF_STEP) clock_report $(OWN_CHECKS_ENV) python3 $(SIGNOFF_SCRIPTS)/clock_report.py
-	$(SIGNOFF_STEP) hold_buffers $(OWN_CHECKS_ENV) openroad -python -no_init -no_splash $(SIGNOFF_SCRIPTS)/hold_buffers.py
 	$(SIGNOFF_STEP) latency $(OWN_CHECKS_ENV) python3 $(SIGNOFF_SCRIPTS)/latency.py
+endef
+define own_check_steps
+	$(SIGNOFF_STEP) hold_buffers $(OWN_CHECKS_ENV) openroad -python -no_init -no_splash $(SIGNOFF_SCRIPTS)/hold_buffers.py
 	$(SIGNOFF_STEP) utilization $(OWN_CHECKS_ENV) python3 $(SIGNOFF_SCRIPTS)/utilization.py
 	$(SIGNOFF_STEP) four_state python3 $(SIGNOFF_SCRIPTS)/four_state.py
 	$(SIGNOFF_STEP) gate_sim $(OWN_CHECKS_ENV) python3 $(SIGNOFF_SCRIPTS)/gate_sim.py --jobs 4
@@ -25,24 +29,30 @@ define own_check_steps
 	$(SIGNOFF_STEP) area $(MAKE) --no-print-directory area-report CHIP_VARIANT=$(CHIP_VARIANT) QE_VARIANT=$(QE_VARIANT) AREA_OUT=$(OWN_CHECKS_OUT)/area
 endef
 
-.PHONY: own-checks own-check-steps signoff
+.PHONY: own-checks own-check-steps own-check-steps-after-signoff signoff
 own-checks:
 	mkdir -p $(OWN_CHECKS_OUT) && rm -f $(OWN_CHECKS_OUT)/summary.txt
 	$(MAKE) --no-print-directory own-check-steps
+	$(MAKE) --no-print-directory own-check-steps-after-signoff
 	$(SIGNOFF_SCRIPTS)/summary.sh
 
 own-check-steps:
 	$(own_check_steps)
 
+own-check-steps-after-signoff:
+	$(own_check_steps_after_signoff)
+
 # Rebuild both levels from nothing to GDS, sign each off, then run the
 # project's own checks. The sign-off configurations read the base variants,
 # so those are the ones rebuilt.
 # goral_qe's sign-off runs beside the chip flow, which reads only its
-# views and GDS, and the own checks beside goral_chip's sign-off, which
-# they do not read. Run one after the other, the fifth clean build took
-# 5 h 32 min, of which goral_qe's sign-off took 15 min and the own checks
-# 77 min. Each sign-off's output goes to its own file under
-# build/own_checks, its verdict to the summary.
+# views and GDS, and the own checks that do not read goral_chip's sign-off
+# run beside that sign-off; the seventh clean build ran all of them beside
+# it, and the three that read it failed for want of its report. Run one
+# after the other, the fifth clean build took 5 h 32 min, of which
+# goral_qe's sign-off took 15 min and the own checks 77 min. Each
+# sign-off's output goes to its own file under build/own_checks, its
+# verdict to the summary.
 signoff: QE_VARIANT = base
 signoff: CHIP_VARIANT = base
 signoff:
@@ -59,4 +69,5 @@ signoff:
 	  > $(OWN_CHECKS_OUT)/goral_chip_signoff.out 2>&1 & \
 	$(MAKE) --no-print-directory own-check-steps QE_VARIANT=base CHIP_VARIANT=base; \
 	wait $$!
+	$(MAKE) --no-print-directory own-check-steps-after-signoff QE_VARIANT=base CHIP_VARIANT=base
 	$(SIGNOFF_SCRIPTS)/summary.sh
