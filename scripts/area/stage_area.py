@@ -15,6 +15,8 @@ STAGES = ["1_synth", "2_floorplan", "3_3_place_gp", "3_4_place_resized", "3_5_pl
           "4_cts", "5_1_grt", "5_route", "6_final"]
 
 # Names that the flow gives the cells it adds, tried in this order
+# A tester input's delay chain drives its loads through one buffer
+# (name_scan_drive), counted with the chain's delay cells.
 # Synthesized cells and the tie cells of their pins are found by name in
 # the synthesized database first, in classify().
 NAME_RULES = [
@@ -23,7 +25,7 @@ NAME_RULES = [
     ("clock tree", r"^(clkbuf_.+|clkload\d+|clock_\w+)$|_(branch_delay|clock_delay|clock_repeater)\d*$|_clock_tap$"),
     ("scan stitch", r"^(scan_input_gate_\d+|scan_lockup_\d+_\d+(_tie)?|scan_(in|out)_\d+_buffer)$"),
     ("hold buffers", r"(^|/)hold\d+$"),
-    ("delay cells", r"_scan_hold\d+$|(^|/)scan_input_gate_\d+_delay\d+$|^\w+_hold\d+$"),
+    ("delay cells", r"_scan_hold\d+$|_scan_drive\d+$|(^|/)scan_input_gate_\d+_delay\d+$|^\w+_hold\d+$"),
     ("port buffers", r"^(input|output)\d+$"),
     ("repair: fanout", r"(^|/)fanout\d+$"),
     ("repair: wire", r"(^|/)wire\d+$"),
