@@ -165,7 +165,7 @@ receivers. Each side of the ring has one pad each of IOVDD, VDD, VSS and
 IOVSS at positions 11 to 14. Bond all 16 and decouple each pair at its
 leads.
 
-The figures below come from the fifth clean build (runs/clean_build_5.rst),
+The figures below come from the seventh clean build (runs/clean_build_7.rst),
 with the activity of the testbench's sustained workload on the final
 netlists, at the slow corner. The typical and fast corners and the IOVDD
 supply were not analyzed.
@@ -177,8 +177,8 @@ supply were not analyzed.
      - goral_chip (with goral_qe)
      - goral_qe
    * - VDD power, workload
-     - 97.6 mW
-     - 15.1 mW
+     - 97.68 mW
+     - 15.14 mW
    * - Static drop on VDD, of 1.08 V
      - 0.770% (limit 2.0%)
      - 0.506% (limit 1.0%)
@@ -390,22 +390,19 @@ Clock report
 
 The clock per sink group, at the slow and fast corners, is in the clock
 report page (clock_report.rst), which ``scripts/signoff/clock_report.py``
-generated from the fifth clean build (runs/clean_build_5.rst, ``make
-signoff`` on a clean checkout of commit 029ea00). The insertion limit is
-3.5 ns and the window limit 0.6 ns. Both are met: insertion 3.312 ns slow
-and 1.495 ns fast, window 0.519 ns slow and 0.307 ns fast. The out_clk
-divider is tapped early and counts for insertion only; the out_clk pad
-input stands in the window for it.
+generated from the seventh clean build (runs/clean_build_7.rst, ``make
+signoff`` on a clean checkout of commit 44fec11). The insertion limit is
+3.5 ns and the window limit 0.6 ns. Both are met: insertion 3.291 ns
+slow and 1.485 ns fast, window 0.526 ns slow and 0.298 ns
+fast. The out_clk divider is tapped early and counts for insertion only;
+the out_clk pad input stands in the window for it.
 
 Open items
 ----------
 
 These items of the sign-off pending list stand for both levels of the
-fifth clean build (runs/clean_build_5.rst, commit 029ea00). That build
-also missed setup by 0.337 ns at the slow corner on one path, egress fill
-entry to slice 2's word select; the routed repair of a later commit closes
-it on the same databases (variant s9eco2, +0.275 ns), and the next clean
-build has not run.
+seventh clean build (runs/clean_build_7.rst, commit 44fec11), whose every
+other check passed at both levels.
 Where sign-off cannot judge an item, the figure is the one that stands in
 for it.
 
@@ -422,5 +419,5 @@ for it.
      - None.
    * - Power and IR drop
      - Sign-off's power and IR checks take their activity from that run and
-       fail with it. The project's full-load script stands in: 97.6 mW at the slow corner for the chip with goral_qe's 15.1 mW, static drop 0.770% on VDD and 0.599% on VSS (goral_chip) and 0.506% and 0.083% (goral_qe) of 1.08 V, on the fifth clean build.
+       fail with it. The project's full-load script stands in: 97.68 mW at the slow corner for the chip with goral_qe's 15.14 mW, static drop 0.770% on VDD and 0.599% on VSS (goral_chip) and 0.506% and 0.083% (goral_qe) of 1.08 V, on the seventh clean build.
      - Use these figures for the supply design.

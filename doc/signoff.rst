@@ -830,12 +830,17 @@ failing on bad inputs.
 Results
 -------
 
-The checks last ran in the fifth clean build (runs/clean_build_5.rst,
-``make signoff`` on a clean checkout of commit 029ea00), and the table is
-its. Flat timing fails on the one endpoint where sign-off's slack check
-failed; every other check passed, the clock report among them for the
-first time on a clean build. The earlier clock-region run
-(runs/goral_chip_clock_regions.rst) had passed every check.
+The checks last ran in the seventh clean build (runs/clean_build_7.rst,
+``make signoff`` on a clean checkout of commit 44fec11), and the table is
+its. Every check passed but the area report, which failed on 37 cells
+that it could not classify: the drive buffers of the tester inputs' delay
+chains (commit 7bd404a), which it had no rule for. With the rule of
+commit 514d5d0 it passed on the same databases. Flat timing, the clock
+report and the latency check failed at first in that make, which had started them beside
+goral_chip's sign-off before its report and extraction existed; the
+figures below are from their runs by hand through the same step script
+once the sign-off had ended, on the same databases. Commit 21e6666 runs
+them after the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -844,13 +849,14 @@ first time on a clean build. The earlier clock-region run
      - Result
      - Figures
    * - flat timing
-     - fail
-     - func setup -0.337 ns slow (slice 2's word select), +4.523 ns fast;
-       hold +0.149 ns slow, +0.080 ns fast; scan setup +17.436 ns slow
+     - pass
+     - func setup +0.064 ns slow, +4.527 ns fast;
+       hold +0.185 ns slow, +0.080 ns fast; scan setup
+       +17.517 ns slow, scan hold +0.080 ns fast
    * - clock report
      - pass
-     - insertion 3.312 ns slow, 1.495 ns fast; window 0.519 ns slow,
-       0.307 ns fast
+     - insertion 3.291 ns slow, 1.485 ns fast; window
+       0.526 ns slow, 0.298 ns fast
    * - latency
      - pass
      - 21 cycles at both corners (limit 24)
@@ -859,7 +865,7 @@ first time on a clean build. The earlier clock-region run
      - 52.6% placed, 55.6% routed (reported)
    * - hold buffers
      - pass
-     - 1.60% goral_chip, 0.61% goral_qe
+     - 1.46% goral_chip, 0.61% goral_qe
    * - four-state
      - pass
      - 19 of 19
@@ -871,9 +877,9 @@ first time on a clean build. The earlier clock-region run
      - 8 chains, 7,243 flops
    * - power
      - pass
-     - 97.64 mW, VDD 0.770%, VSS 0.599% (chip); 15.14 mW, VDD 0.506%,
+     - 97.68 mW, VDD 0.770%, VSS 0.599% (chip); 15.14 mW, VDD 0.506%,
        VSS 0.083% (goral_qe)
    * - area report
-     - pass
-     - cells and area by class at every stage
+     - fail in the build; pass with commit 514d5d0 on the same databases
+     - 37 unclassified cells (name_scan_drive buffers) at 4_cts and later
 The misses stand in signoff/pending under the names of the checks.

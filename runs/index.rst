@@ -489,3 +489,23 @@ of each run is beside this table.
      - -
      - 0 markers, LVS pass
      - 616,938
+   * - clean_build_7, goral_qe
+     - 44fec11 (make signoff on a clean checkout)
+     - goral_qe
+     - whole flow and sign-off with --record, beside the chip flow: SIGNOFF PASS, 28 passed
+     - +0.394
+     - 0.000
+     - +0.098 fast
+     - -
+     - 0 markers, LVS pass
+     - 275,246
+   * - clean_build_7, goral_chip
+     - 44fec11 (make signoff on a clean checkout)
+     - goral_chip
+     - whole flow, routed repair clean after round 2, sign-off with --record: SIGNOFF OPEN, 27 passed; open gatesim, power, ir (tool faults); own checks pass (three of them run by hand after the sign-off, see the record)
+     - +0.064
+     - 0.000
+     - +0.080 fast
+     - -
+     - 0 markers, LVS pass
+     - 616,818

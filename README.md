@@ -10,106 +10,97 @@ admits or discards each cell against its pools, and schedules the egress.
 The core clock is 103.68 MHz, and each bus carries 3.70 million cells per
 second.
 
-![Routed goral_chip of the fifth clean build](runs/clean_build_5.png)
+![Routed goral_chip of the seventh clean build](runs/clean_build_7.png)
 
-The picture shows goral_chip as routed in the fifth clean build
-(runs/clean_build_5.rst): the seven line-slice SRAMs in three rows,
+The picture shows goral_chip as routed in the seventh clean build
+(runs/clean_build_7.rst): the seven line-slice SRAMs in three rows,
 goral_qe in the north-east, and the 96 pads.
 
 ## Status
 
-The design is not signed off. goral_qe reads SIGNOFF PASS. The latest clean
-build, `make signoff` on a clean checkout of commit 029ea00 (the fifth,
-runs/clean_build_5.rst), read SIGNOFF FAIL for goral_chip, 26 passed:
-setup missed by 0.337 ns at the slow corner on one endpoint (slice 2's word
-select from the egress fill entry), with gatesim, power and ir open on
-faults of the command. Its own clock report passed for the first time on a
-clean build (insertion 3.312 ns, window 0.519 ns at slow). The figures
-below come from that build unless a row names another run.
+The design is not signed off: goral_chip's sign-off leaves three checks
+open on faults of the sign-off command itself, each with a stand-in that
+passes. The latest clean build, `make signoff` on a clean checkout of
+commit 44fec11 (the seventh, runs/clean_build_7.rst, 3 h 13 min), read:
 
-Two flow changes followed the build and have not run in a clean build yet:
-
-- The routed repair estimates the nets that it changes from placement
-  instead of wire-load models, and runs rounds until an extraction is
-  clean (commit 70a360c). From the build's routed database it closed the
-  setup miss in one round (+0.274 ns on the next extraction), in variant
-  s9eco2; at the time of writing 23 checks had passed, slack 42 of 42 (setup
-  +0.275 ns slow, +3.936 ns typical, +4.521 ns fast; hold +0.149, +0.123
-  and +0.080 ns) and electrical 19 of 19 among them, with gatesim, power
-  and ir open on the command's faults and DRC still running; LVS had not
-  reported.
-- The tester input delays drive one buffer each and are kept from repair
-  (commit 7bd404a), so that scan hold is met before routing instead of by
-  the routed repair; judged at the global route on the build's placement.
-
-- goral_qe: SIGNOFF PASS, 28 checks passed, bit for bit as in the third
-  and fourth clean builds; with `--release`, SIGNOFF PASS, 29 passed (third
-  and fourth clean builds).
-- goral_chip: SIGNOFF FAIL, 26 checks passed; failed slack; open gatesim,
-  power and ir, on faults of the command, each with its stand-in below.
-  Hold in both modes at every corner, setup at the typical and fast
-  corners and in scan mode, clock-pin slew (117 ps at the typical corner),
+- goral_qe: SIGNOFF PASS, 28 checks passed, as in the third to sixth
+  clean builds; with `--release`, SIGNOFF PASS, 29 passed (on the sixth
+  clean build's goral_qe, whose figures are the same).
+- goral_chip: SIGNOFF OPEN, 27 checks passed; open gatesim, power and ir on
+  faults of the command, each with its stand-in below. Setup and hold in
+  both modes at every corner, clock-pin slew (96 ps at the typical corner),
   the electrical limits, the power grid, DRC (0 markers), LVS and levels
   pass.
-- The project's own checks: flat timing fails on the same endpoint; the
-  clock report and every other own check pass.
+- The project's own checks: all pass but the area report, which could not
+  classify the 37 drive buffers of the tester inputs' delay chains; with
+  the rule of commit 514d5d0 it passes on the same databases.
 
-Closed on the clean build: hold in both modes at every corner, setup in
-scan mode and at the typical and fast corners, clock insertion and window
-at both corners, clock-pin slew, the electrical limits, placement, routing,
-DRC, LVS, antennas, extraction, crossings, the power grid, utilization of
-the placed chip, latency and the hold-buffer area. Open: functional setup
-at the slow corner (0.337 ns, one endpoint), to be closed by the routed
-repair of commit 70a360c in the next clean build; and, in signoff/pending,
-the faults of the sign-off command below, each with its stand-in.
+One fault of the build's own script showed in this run: the make started
+flat timing, the clock report and the latency check beside goral_chip's
+sign-off, whose report and extraction they read, so each failed at once
+for want of its inputs. Run by hand once the sign-off had ended, on the
+same databases, all three passed. Commit 21e6666 runs them after the
+sign-off; no clean build has run with it yet. The make's own summary of
+this build therefore reads NOT SIGNED OFF, and the closing clean build,
+in which every own check passes inside the make, is still to run, with
+commits 21e6666 and 514d5d0.
 
-The clock targets were met on a clean build after the tree's leaves were
-moved to their loads: a leaf standing more than 100 um from its loads'
-centre moves there (commit 029ea00). On the fourth clean build two leaves
-stood 370 um from their loads at the far end of the channel between SRAM
-slice 6 and goral_qe, and the router took one leaf net round the SRAM
-(window 0.805 ns). The same build with the rule out of use repeats that
-miss exactly (runs/clean_build_5.rst).
+The sixth clean build (commit 4d09a52, runs/clean_build_6.rst) had
+stopped in the routed repair: its hold repair found no load to buffer on
+a tester input's pad net, whose only load is a kept delay cell
+(RSZ-3009). Commit 311ba08 releases the kept cells for the hold repair
+alone; resumed with it on that build's databases, the chip's sign-off
+passed every design check.
+
+The figures below come from the seventh clean build unless a row names
+another run.
+
+Closed on the clean build: setup and hold in both modes at every corner,
+clock insertion and window at both corners, clock-pin slew, the
+electrical limits, placement, routing, DRC, LVS, antennas, extraction,
+crossings, the power grid, utilization of the placed chip, latency and
+the hold-buffer area. Open, in signoff/pending: the three faults of the
+sign-off command below, each with its stand-in.
 
 Weaknesses that stay:
 
 - The worst setup path, egress fill entry to slice 2's word select, is the
-  same in every build and has little margin (+0.013 to +0.274 ns when met).
+  same in every build and has little margin (+0.064 ns here, after
+  the routed repair; -0.975 ns on the first extraction).
   The flow and sign-off read the platform's cell Liberty revision 0.1.3;
   with the kit's revision 0.1.4 the clock-region run read -0.171 ns on it
   (+0.013 ns with 0.1.3), and no later run was timed with 0.1.4.
 - The window counts the out_clk pad input in place of the out_clk divider's
   own clock pin, which the specification's clocking section taps early by
-  its clock-to-output and pad wire; counted as a flop, the divider (2.212
-  ns slow, 0.987 ns fast) would make this build's window 1.100 ns slow and
-  0.508 ns fast.
-- The routed repair's convergence loop and the kept tester input delays
-  have not run in a clean build; each was judged on this build's
-  databases only.
+  its clock-to-output and pad wire; counted as a flop, the divider would
+  make this build's window 1.107 ns slow.
+- The routed repair's run-to-run figures differ: the sixth and seventh
+  builds had the same clock figures at the global route, but their
+  detailed routes differ (208,678 and 209,039 vias) and the first
+  extraction read -0.912 and -0.975 ns; the cause was not found.
 - Area recovery after routing was tried and rejected on the third clean
   build: it saved 0.3% of the design area and broke the slew limit on about
   300 nets (runs/goral_chip_area_recovery.rst).
 
 | Target | Limit | Slow corner | Fast corner | Source | State |
 |---|---|---|---|---|---|
-| goral_qe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; --release PASS, 29 passed (fourth clean build) | | sign-off | met |
-| goral_chip sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; failed slack; open gatesim, power, ir (tool faults) | | sign-off | open |
-| goral_chip sign-off after the routed repair of 70a360c | SIGNOFF PASS | 23 passed, DRC and LVS unfinished at the time of writing; slack 42 of 42 (setup +0.275, hold +0.149 slow, +0.080 fast), electrical 19 of 19; open gatesim, power, ir (tool faults) | | sign-off, variant s9eco2 | partial |
+| goral_qe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; --release PASS, 29 passed (sixth clean build's goral_qe, the same) | | sign-off | met |
+| goral_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open gatesim, power, ir (tool faults) | | sign-off | open on tool faults |
 | goral_qe setup and hold, func and scan | 0 ns | setup +0.394, hold +0.345 | setup +2.367, hold +0.098 | goral_qe sign-off | met |
-| goral_chip setup, func and scan | 0 ns | -0.337 (func, one endpoint), +17.436 (scan); +0.274 (func) in variant s9eco2 | +4.521 (func) | goral_chip sign-off | open at slow func |
-| goral_chip hold, func and scan | 0 ns | +0.149 | +0.080 (func and scan) | goral_chip sign-off | met |
-| Clock-pin slew, typical corner | 150 ps | 117 ps, none over | | goral_chip sign-off | met |
-| Flat timing, both levels, both modes | 0 ns | setup -0.337 (func), hold +0.149 | setup +4.523, hold +0.080 | own flat timing | open at slow func |
-| Clock insertion, from the clk_core pad | 3.5 ns | 3.312 | 1.495 | own clock report | met |
-| Clock window over all sink groups | 0.6 ns | 0.519 | 0.307 | own clock report | met |
-| Hold-buffer area | under 10% | 1.60% goral_chip, 0.61% goral_qe | | own hold-buffer script | met |
+| goral_chip setup, func and scan | 0 ns | +0.064 (func), +17.517 (scan) | +4.527 (func), +18.813 (scan) | goral_chip sign-off | met |
+| goral_chip hold, func and scan | 0 ns | +0.185 | +0.080 (func and scan) | goral_chip sign-off | met |
+| Clock-pin slew, typical corner | 150 ps | 96 ps, none over | | goral_chip sign-off | met |
+| Flat timing, both levels, both modes | 0 ns | setup +0.064 (func), hold +0.185 | setup +4.527, hold +0.080 | own flat timing, run after the sign-off | met |
+| Clock insertion, from the clk_core pad | 3.5 ns | 3.291 | 1.485 | own clock report | met |
+| Clock window over all sink groups | 0.6 ns | 0.526 | 0.298 | own clock report | met |
+| Hold-buffer area | under 10% | 1.46% goral_chip, 0.61% goral_qe | | own hold-buffer script | met |
 | CBR latency | 24 cycles | 21 cycles | 21 cycles | own latency script; 20 in the RTL bench | met |
 | Ingress and egress rate | 3.70 cells/us | 3.7029 and 3.7029 | | bench figures | met in RTL |
 | Static IR drop, full load | 2.0% chip, 1.0% goral_qe | 0.770% VDD, 0.599% VSS (goral_chip); 0.506%, 0.083% (goral_qe) | | own power script (goral_qe sign-off: 0.073%) | met by the stand-in |
-| Power, full load | | 97.6 mW for the chip with goral_qe's 15.1 mW | | own power script | reported |
+| Power, full load | | 97.68 mW for the chip with goral_qe's 15.14 mW | | own power script | reported |
 | Cells, both levels | about 30,000 | 17,081 goral_chip and 14,534 goral_qe after synthesis | | sign-off figures | met |
 | Utilization | 52% | 52.6% placed, 55.6% routed (reported) | | own utilization script | met |
-| DRC and LVS | no marker | 0 DRC markers and LVS pass at both levels | | sign-off | met |
+| DRC and LVS | no marker | 0 markers, LVS pass | | sign-off | met |
 | Gate-level runs | every run passes | 24 of 24 on the synthesized and final netlists | | own gate-level runs; sign-off's check fails on its own race | met by the stand-in |
 | Scan | eight chains | 8 chains of 863, 862, 863, 863, 862, 863, 1,034 and 1,033 flops (7,243), shifted on both final databases | | own scan shift simulation | met |
 | Four-state reset run | no unknown control output | 19 of 19 | | own four-state run | met |
@@ -131,7 +122,7 @@ Faults of the sign-off command, each with its stand-in:
   netlists, a SAIF of the measured window, analyze_power_grid from the
   supply pads) stands in. These rows were tried again with sign-off 1.6d
   on the third clean build's databases, on the clock-region run's and in
-  the fifth clean build, and failed as before.
+  the fifth, sixth and seventh clean builds, and failed as before.
 - goral_qe's mutant check gates an SRAM's clock pin when it draws a mutant
   inside the SRAM wrapper, and its zero-delay run then takes the macro's
   clock edge after the registers that drive it. The three SRAM wrappers
@@ -160,7 +151,8 @@ Verdicts at the release, `signoff run --release`: goral_qe SIGNOFF FAIL,
 SIGNOFF FAIL, 22 passed. Variant r1eco was signed off whole without
 --release. The release is not signed off. Its records are in
 runs/release_1_0.rst; the Status section above gives the later figures of
-the third clean build and the clock-region run, which no release tag marks.
+the seventh clean build, which no release tag marks yet: its `make views`
+and goral_chip's `--release` run have not been run.
 
 ## Using the repository
 
@@ -183,9 +175,10 @@ check with its bad-input cases, goral_chip's synthesis, and `signoff run
 --early` on both levels. It took about 6 minutes on a clean clone of commit
 65c29f6, beside a running build.
 
-Full build and sign-off, from a clean checkout (5 h 32 min on this machine
-at commit 029ea00: 2 h 38 min of flows, 1 h 37 min of sign-off and 1 h 17
-min of own checks. Run one chip sign-off at a time, since it takes 18 GB):
+Full build and sign-off, from a clean checkout (3 h 13 min on this machine
+at commit 44fec11, with goral_qe's sign-off beside the chip flow and the
+own checks beside goral_chip's sign-off; 5 h 32 min at commit 029ea00 with
+every step in turn. Run one chip sign-off at a time, since it takes 18 GB):
 
     make signoff        # both flows, clock leaf repeaters, the routed repair
                         # in rounds until its extraction is clean, seal
