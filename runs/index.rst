@@ -509,3 +509,13 @@ of each run is beside this table.
      - -
      - 0 markers, LVS pass
      - 616,818
+   * - liberty_0_1_4_probe
+     - the commit that adds --cell-liberty to flat timing, on the seventh clean build's databases (44fec11)
+     - both levels, flat
+     - own flat timing with each cell Liberty revision, no flow step
+     - +0.064 with 0.1.3; -0.096 with 0.1.4
+     - 0.000; -0.096
+     - +0.080 fast; +0.042 fast
+     - -
+     - -
+     - -

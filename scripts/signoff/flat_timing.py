@@ -13,6 +13,9 @@ parser.add_argument("--mode", action="append", choices=sorted(inputs.MODES), hel
 parser.add_argument("--corner", action="append", choices=sorted(inputs.CORNERS), help="default: every corner")
 parser.add_argument("--extra-sdc", type=Path, action="append", default=[],
                     help="constraints read after the mode's own")
+parser.add_argument("--cell-liberty", choices=sorted(inputs.CELL_LIBS), default="platform",
+                    help="the standard cells' Liberty: the platform's, as flow and sign-off (default), "
+                         "or the kit's newer revision, for a probe")
 args = parser.parse_args()
 
 
@@ -22,7 +25,7 @@ script = Path(__file__).resolve().parent / "flat_timing.tcl"
 
 # Name the run
 run = inputs.name_run(verdict, {"goral_chip": args.chip_odb, "goral_qe": args.qe_odb})
-print(f"Flat timing of {run}", flush=True)
+print(f"Flat timing of {run}, cell Liberty {args.cell_liberty} ({inputs.CELL_LIBS[args.cell_liberty]})", flush=True)
 
 # Write each level's netlist, with its antenna diodes, and its unwired nets
 netlists, unwired = inputs.export_flat_netlists(verdict, out, args.chip_odb, args.qe_odb)
@@ -54,7 +57,7 @@ for corner in args.corner or sorted(inputs.CORNERS, reverse=True):
         # Time one mode and corner in a session of its own
         paths = out / f"{mode}_{corner}_paths.rpt"
         log = inputs.run_tool(["sta", "-no_init", "-no_splash", "-exit", script], out / f"{mode}_{corner}.log", {
-            "FLAT_LIBS": inputs.tcl_list(inputs.liberty(corner)),
+            "FLAT_LIBS": inputs.tcl_list(inputs.liberty(corner, cells=args.cell_liberty)),
             "FLAT_CHIP_NETLIST": netlists["goral_chip"], "FLAT_QE_NETLIST": netlists["goral_qe"],
             "FLAT_CHIP_SPEF": renamed[0], "FLAT_QE_SPEF": renamed[1],
             "FLAT_CHIP_UNWIRED": unwired["goral_chip"], "FLAT_QE_UNWIRED": unwired["goral_qe"],

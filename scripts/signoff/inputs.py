@@ -41,10 +41,15 @@ def sram_liberty(sram, corner):
     return KIT / "sg13g2_sram" / "lib" / f"{sram}_{CORNERS[corner]['srams']}.lib"
 
 
-def liberty(corner, qe_views=None):
-    """The platform's cell Liberty, the kit's pad and SRAM Liberty of a corner, and goral_qe's view if asked."""
+# Cell Liberty folders: the platform's, which the flow and sign-off read, and
+# the kit's newer revision, read only when a probe asks for it
+CELL_LIBS = {"platform": PLATFORM_LIB, "kit": KIT / "sg13g2_stdcell" / "lib"}
+
+
+def liberty(corner, qe_views=None, cells="platform"):
+    """The cell Liberty (the platform's unless asked), the kit's pad and SRAM Liberty of a corner, and goral_qe's view if asked."""
     names = CORNERS[corner]
-    files = [PLATFORM_LIB / f"sg13g2_stdcell_{names['cells']}.lib",
+    files = [CELL_LIBS[cells] / f"sg13g2_stdcell_{names['cells']}.lib",
              KIT / "sg13g2_io" / "lib" / f"sg13g2_io_{names['pads']}.lib"]
     files += [sram_liberty(sram, corner) for sram in SRAMS]
     if qe_views:

@@ -1,0 +1,62 @@
+Seventh clean build timed with the kit's cell Liberty 0.1.4
+===========================================================
+
+A probe, no flow step. The flow and sign-off time the standard cells with
+the platform's Liberty, revision 0.1.3; the kit's libs.ref holds revision
+0.1.4, which gives each input pin a capacitance range
+(runs/flat_timing_liberty.rst). No routed chip after the second clean build
+had been timed with 0.1.4. The project's flat timing script gained the
+option ``--cell-liberty kit`` (scripts/signoff/flat_timing.py, the default
+stays the platform's files) and was run twice on the seventh clean build's
+final databases (commit 44fec11, runs/clean_build_7.rst) and its sign-off
+extraction, once with each revision:
+
+::
+
+   python3 scripts/signoff/flat_timing.py --chip-odb .../goral_chip/base/6_final.odb \
+     --qe-odb .../goral_qe/base/6_final.odb \
+     --chip-spef-dir .../signoff/goral_chip/parasitics \
+     --qe-spef-dir .../signoff/goral_qe/parasitics [--cell-liberty kit]
+
+Both runs fail the script's two run-name checks, because the databases were
+given on the command line from another checkout; the link, parasitics,
+setup and hold checks below are the runs' own lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Platform, revision 0.1.3
+     - Kit, revision 0.1.4
+   * - setup func slow
+     - +0.064 ns
+     - -0.096 ns, 1 failing endpoint
+   * - setup scan slow
+     - +17.517 ns
+     - +17.487 ns
+   * - hold slow (both modes)
+     - +0.185 ns
+     - +0.141 ns
+   * - setup func fast
+     - +4.527 ns
+     - +4.519 ns
+   * - hold fast (both modes)
+     - +0.080 ns
+     - +0.042 ns
+   * - link, parasitics
+     - 46,723 leaves, all modelled; 0 loaded nets without parasitics
+     - the same
+
+The failing endpoint with 0.1.4 is the one that has the least margin in
+every build: u_egress/fill_entry[1] to g_slice[2].u_slice/word_select[2]
+(-0.096 ns against +0.064 ns with 0.1.3, a difference of 0.160 ns, as the
+0.168 ns on the second clean build). The platform figures equal the seventh
+clean build's flat timing and sign-off.
+
+What it shows
+-------------
+
+The chip is closed against revision 0.1.3 only. With 0.1.4 one path misses
+setup by 0.096 ns at the slow corner and hold keeps +0.042 ns at the fast
+corner. A move to 0.1.4 needs the flow (placement, tree, repair and the
+routed repair) and sign-off to read it; no such run was made.
