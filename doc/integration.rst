@@ -96,11 +96,12 @@ fewer connected pins through the abstract than in the netlist. The eight
 sessions take about 2 minutes, and the table is written to
 build/views_dev/compare/summary.txt.
 
-In the third clean build (runs/clean_build_3.rst, commit aac8680, both
-sessions on the platform's cell Liberty), the whole chip's worst setup and
-hold slack were the same in both sessions in every mode and corner. At the
-boundary the model differed from the netlist by the amounts below (model
-minus netlist, so a positive figure is optimistic).
+In the eighth clean build (runs/clean_build_8.rst, commit bb80aa1, ``make
+views`` then ``make views-compare`` on its databases, both sessions on the
+platform's cell Liberty), the whole chip's worst setup and hold slack were
+the same in both sessions in every mode and corner. At the boundary the
+model differed from the netlist by the amounts below (model minus
+netlist, so a positive figure is optimistic).
 
 .. list-table:: Boundary slack, model minus netlist (ns)
    :header-rows: 1
@@ -111,30 +112,33 @@ minus netlist, so a positive figure is optimistic).
      - Out of goral_qe, setup
      - Out of goral_qe, hold
    * - func, slow
-     - +0.207
-     - +0.054
-     - -0.157
-     - +0.115
+     - +0.182
+     - +0.003
+     - -0.140
+     - +0.101
    * - scan, slow
-     - +0.207
-     - +0.054
-     - -0.150
-     - +0.115
+     - +0.182
+     - +0.003
+     - -0.132
+     - +0.101
    * - func, fast
-     - +0.123
-     - +0.041
-     - -0.063
-     - +0.047
+     - +0.075
+     - +0.024
+     - -0.056
+     - +0.039
    * - scan, fast
-     - +0.090
-     - +0.041
-     - -0.063
-     - +0.047
+     - +0.075
+     - +0.024
+     - -0.054
+     - +0.039
 
-In the netlist session the worst boundary slacks were 5.109 ns setup into
-goral_qe (func, slow) and 0.104 ns hold out of it (func, fast). The model is
-up to 0.115 ns optimistic on hold out of goral_qe, so judge hold at the
-boundary on the netlists. The cause of the difference was not analysed.
+In the netlist session the worst boundary slacks were 5.352 ns setup into
+goral_qe (func, slow) and 0.222 ns hold out of it (func and scan, fast). The
+model is up to 0.101 ns optimistic on hold out of goral_qe, so judge hold
+at the boundary on the netlists. The cause of the difference was not
+analysed. The third clean build (runs/clean_build_3.rst) had given
+differences of the same sign and size (up to +0.207 ns into goral_qe on
+setup and +0.115 ns out of it on hold).
 
 Pads and board timing
 ---------------------
@@ -165,7 +169,7 @@ receivers. Each side of the ring has one pad each of IOVDD, VDD, VSS and
 IOVSS at positions 11 to 14. Bond all 16 and decouple each pair at its
 leads.
 
-The figures below come from the seventh clean build (runs/clean_build_7.rst),
+The figures below come from the eighth clean build (runs/clean_build_8.rst),
 with the activity of the testbench's sustained workload on the final
 netlists, at the slow corner. The typical and fast corners and the IOVDD
 supply were not analyzed.
@@ -177,7 +181,7 @@ supply were not analyzed.
      - goral_chip (with goral_qe)
      - goral_qe
    * - VDD power, workload
-     - 97.68 mW
+     - 97.67 mW
      - 15.14 mW
    * - Static drop on VDD, of 1.08 V
      - 0.770% (limit 2.0%)
@@ -390,10 +394,10 @@ Clock report
 
 The clock per sink group, at the slow and fast corners, is in the clock
 report page (clock_report.rst), which ``scripts/signoff/clock_report.py``
-generated from the seventh clean build (runs/clean_build_7.rst, ``make
-signoff`` on a clean checkout of commit 44fec11). The insertion limit is
-3.5 ns and the window limit 0.6 ns. Both are met: insertion 3.291 ns
-slow and 1.485 ns fast, window 0.526 ns slow and 0.298 ns
+generated from the eighth clean build (runs/clean_build_8.rst, ``make
+signoff`` on a clean checkout of commit bb80aa1). The insertion limit is
+3.5 ns and the window limit 0.6 ns. Both are met: insertion 3.296 ns
+slow and 1.485 ns fast, window 0.529 ns slow and 0.297 ns
 fast. The out_clk divider is tapped early and counts for insertion only;
 the out_clk pad input stands in the window for it.
 
@@ -401,7 +405,7 @@ Open items
 ----------
 
 These items of the sign-off pending list stand for both levels of the
-seventh clean build (runs/clean_build_7.rst, commit 44fec11), whose every
+eighth clean build (runs/clean_build_8.rst, commit bb80aa1), whose every
 other check passed at both levels.
 Where sign-off cannot judge an item, the figure is the one that stands in
 for it.
@@ -419,5 +423,5 @@ for it.
      - None.
    * - Power and IR drop
      - Sign-off's power and IR checks take their activity from that run and
-       fail with it. The project's full-load script stands in: 97.68 mW at the slow corner for the chip with goral_qe's 15.14 mW, static drop 0.770% on VDD and 0.599% on VSS (goral_chip) and 0.506% and 0.083% (goral_qe) of 1.08 V, on the seventh clean build.
+       fail with it. The project's full-load script stands in: 97.67 mW at the slow corner for the chip with goral_qe's 15.14 mW, static drop 0.770% on VDD and 0.599% on VSS (goral_chip) and 0.506% and 0.083% (goral_qe) of 1.08 V, on the eighth clean build.
      - Use these figures for the supply design.

@@ -833,17 +833,11 @@ failing on bad inputs.
 Results
 -------
 
-The checks last ran in the seventh clean build (runs/clean_build_7.rst,
-``make signoff`` on a clean checkout of commit 44fec11), and the table is
-its. Every check passed but the area report, which failed on 37 cells
-that it could not classify: the drive buffers of the tester inputs' delay
-chains (commit 7bd404a), which it had no rule for. With the rule of
-commit 514d5d0 it passed on the same databases. Flat timing, the clock
-report and the latency check failed at first in that make, which had started them beside
-goral_chip's sign-off before its report and extraction existed; the
-figures below are from their runs by hand through the same step script
-once the sign-off had ended, on the same databases. Commit 21e6666 runs
-them after the sign-off.
+The checks last ran in the eighth clean build (runs/clean_build_8.rst,
+``make signoff`` on a clean checkout of commit bb80aa1), and the table is
+its. Every check passed inside the make; flat timing, the clock report and
+the latency check ran after goral_chip's sign-off, whose report and
+extraction they read.
 
 .. list-table::
    :header-rows: 1
@@ -853,13 +847,13 @@ them after the sign-off.
      - Figures
    * - flat timing
      - pass
-     - func setup +0.064 ns slow, +4.527 ns fast;
-       hold +0.185 ns slow, +0.080 ns fast; scan setup
-       +17.517 ns slow, scan hold +0.080 ns fast
+     - func setup +0.103 ns slow, +4.527 ns fast;
+       hold +0.190 ns slow, +0.080 ns fast; scan setup
+       +17.507 ns slow, scan hold +0.080 ns fast
    * - clock report
      - pass
-     - insertion 3.291 ns slow, 1.485 ns fast; window
-       0.526 ns slow, 0.298 ns fast
+     - insertion 3.296 ns slow, 1.485 ns fast; window
+       0.529 ns slow, 0.297 ns fast
    * - latency
      - pass
      - 21 cycles at both corners (limit 24)
@@ -868,7 +862,7 @@ them after the sign-off.
      - 52.6% placed, 55.6% routed (reported)
    * - hold buffers
      - pass
-     - 1.46% goral_chip, 0.61% goral_qe
+     - 1.50% goral_chip, 0.61% goral_qe
    * - four-state
      - pass
      - 19 of 19
@@ -880,9 +874,9 @@ them after the sign-off.
      - 8 chains, 7,243 flops
    * - power
      - pass
-     - 97.68 mW, VDD 0.770%, VSS 0.599% (chip); 15.14 mW, VDD 0.506%,
+     - 97.67 mW, VDD 0.770%, VSS 0.599% (chip); 15.14 mW, VDD 0.506%,
        VSS 0.083% (goral_qe)
    * - area report
-     - fail in the build; pass with commit 514d5d0 on the same databases
-     - 37 unclassified cells (name_scan_drive buffers) at 4_cts and later
+     - pass
+     - cells and area by class at every stage
 The misses stand in signoff/pending under the names of the checks.

@@ -519,3 +519,33 @@ of each run is beside this table.
      - -
      - -
      - -
+   * - clean_build_8, goral_qe
+     - bb80aa1 (make signoff on a clean checkout)
+     - goral_qe
+     - whole flow and sign-off with --record, beside the chip flow: SIGNOFF PASS, 28 passed; --release on the same databases: SIGNOFF PASS, 29 passed
+     - +0.394
+     - 0.000
+     - +0.098 fast
+     - -
+     - 0 markers, LVS pass
+     - 275,246
+   * - clean_build_8, goral_chip
+     - bb80aa1 (make signoff on a clean checkout)
+     - goral_chip
+     - whole flow, routed repair clean after round 2, sign-off with --record: SIGNOFF OPEN, 27 passed; open gatesim, power, ir (tool faults); every own check passes inside the make
+     - +0.103
+     - 0.000
+     - +0.080 fast
+     - -
+     - 0 markers, LVS pass
+     - 616,938
+   * - release_1_1
+     - bb80aa1, on the eighth clean build's databases
+     - both levels
+     - make views, make views-compare, signoff run --release on each level: goral_qe SIGNOFF PASS, 29 passed; goral_chip SIGNOFF FAIL, 28 passed, failed only gatesim, power, ir (tool faults)
+     - +0.103
+     - 0.000
+     - +0.080 fast
+     - -
+     - 0 markers, LVS pass
+     - 616,938

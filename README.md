@@ -10,50 +10,37 @@ admits or discards each cell against its pools, and schedules the egress.
 The core clock is 103.68 MHz, and each bus carries 3.70 million cells per
 second.
 
-![Routed goral_chip of the seventh clean build](runs/clean_build_7.png)
+![Routed goral_chip of the eighth clean build](runs/clean_build_8.png)
 
-The picture shows goral_chip as routed in the seventh clean build
-(runs/clean_build_7.rst): the seven line-slice SRAMs in three rows,
+The picture shows goral_chip as routed in the eighth clean build
+(runs/clean_build_8.rst): the seven line-slice SRAMs in three rows,
 goral_qe in the north-east, and the 96 pads.
 
 ## Status
 
 The design is not signed off: goral_chip's sign-off leaves three checks
 open on faults of the sign-off command itself, each with a stand-in that
-passes. The latest clean build, `make signoff` on a clean checkout of
-commit 44fec11 (the seventh, runs/clean_build_7.rst, 3 h 13 min), read:
+passes. Every other item of the specification is closed. The figures
+below come from the eighth clean build, `make signoff` on a clean
+checkout of commit bb80aa1 (runs/clean_build_8.rst, 3 h 17 min), unless a
+row names another run:
 
-- goral_qe: SIGNOFF PASS, 28 checks passed, as in the third to sixth
-  clean builds; with `--release`, SIGNOFF PASS, 29 passed (on the sixth
-  clean build's goral_qe, whose figures are the same).
+- goral_qe: SIGNOFF PASS, 28 checks passed, as in the third to seventh
+  clean builds; with `--release` on the same build, SIGNOFF PASS, 29
+  passed.
 - goral_chip: SIGNOFF OPEN, 27 checks passed; open gatesim, power and ir on
   faults of the command, each with its stand-in below. Setup and hold in
-  both modes at every corner, clock-pin slew (96 ps at the typical corner),
+  both modes at every corner, clock-pin slew (97 ps at the typical corner),
   the electrical limits, the power grid, DRC (0 markers), LVS and levels
-  pass.
-- The project's own checks: all pass but the area report, which could not
-  classify the 37 drive buffers of the tester inputs' delay chains; with
-  the rule of commit 514d5d0 it passes on the same databases.
+  pass. With `--release` on the same build, SIGNOFF FAIL, 28 passed,
+  failed only those three rows, which the release bars count as failures.
+- The project's own checks: all twelve pass inside the make, flat timing,
+  the clock report and latency after goral_chip's sign-off.
 
-One fault of the build's own script showed in this run: the make started
-flat timing, the clock report and the latency check beside goral_chip's
-sign-off, whose report and extraction they read, so each failed at once
-for want of its inputs. Run by hand once the sign-off had ended, on the
-same databases, all three passed. Commit 21e6666 runs them after the
-sign-off; no clean build has run with it yet. The make's own summary of
-this build therefore reads NOT SIGNED OFF, and the closing clean build,
-in which every own check passes inside the make, is still to run, with
-commits 21e6666 and 514d5d0.
-
-The sixth clean build (commit 4d09a52, runs/clean_build_6.rst) had
-stopped in the routed repair: its hold repair found no load to buffer on
-a tester input's pad net, whose only load is a kept delay cell
-(RSZ-3009). Commit 311ba08 releases the kept cells for the hold repair
-alone; resumed with it on that build's databases, the chip's sign-off
-passed every design check.
-
-The figures below come from the seventh clean build unless a row names
-another run.
+The make's summary therefore reads NOT SIGNED OFF and the make exits with
+an error: it counts only SIGNOFF PASS, and goral_chip's verdict is OPEN.
+No further design or flow change can close the three open rows; they wait
+on the command (see the faults below).
 
 Closed on the clean build: setup and hold in both modes at every corner,
 clock insertion and window at both corners, clock-pin slew, the
@@ -65,39 +52,42 @@ sign-off command below, each with its stand-in.
 Weaknesses that stay:
 
 - The worst setup path, egress fill entry to slice 2's word select, is the
-  same in every build and has little margin (+0.064 ns here, after
-  the routed repair; -0.975 ns on the first extraction).
-  The flow and sign-off read the platform's cell Liberty revision 0.1.3;
-  with the kit's revision 0.1.4 the clock-region run read -0.171 ns on it
-  (+0.013 ns with 0.1.3), and no later run was timed with 0.1.4.
+  same in every build and has little margin (+0.103 ns here, after
+  the routed repair; -0.912 ns on the first extraction).
+- The flow and sign-off read the platform's cell Liberty revision 0.1.3.
+  Timed flat with the kit's revision 0.1.4, the seventh clean build's
+  routed chip misses setup on that path by 0.096 ns (+0.064 ns with
+  0.1.3) and keeps +0.042 ns of hold at the fast corner
+  (runs/liberty_0_1_4_probe.rst); the eighth build was not timed with
+  0.1.4, and no flow run has repaired against it.
 - The window counts the out_clk pad input in place of the out_clk divider's
   own clock pin, which the specification's clocking section taps early by
   its clock-to-output and pad wire; counted as a flop, the divider would
-  make this build's window 1.107 ns slow.
-- The routed repair's run-to-run figures differ: the sixth and seventh
-  builds had the same clock figures at the global route, but their
-  detailed routes differ (208,678 and 209,039 vias) and the first
-  extraction read -0.912 and -0.975 ns; the cause was not found.
+  make this build's window 1.110 ns slow.
+- The routed repair's run-to-run figures differ: the sixth, seventh and
+  eighth builds had the same clock figures at the global route, but the
+  first extraction read -0.912, -0.975 and -0.912 ns, and round 2 +0.103,
+  +0.064 and +0.103 ns; the cause was not found.
 - Area recovery after routing was tried and rejected on the third clean
   build: it saved 0.3% of the design area and broke the slew limit on about
   300 nets (runs/goral_chip_area_recovery.rst).
 
 | Target | Limit | Slow corner | Fast corner | Source | State |
 |---|---|---|---|---|---|
-| goral_qe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; --release PASS, 29 passed (sixth clean build's goral_qe, the same) | | sign-off | met |
-| goral_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open gatesim, power, ir (tool faults) | | sign-off | open on tool faults |
+| goral_qe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; --release PASS, 29 passed | | sign-off | met |
+| goral_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open gatesim, power, ir (tool faults); --release FAIL, 28 passed, failed only those three | | sign-off | open on tool faults |
 | goral_qe setup and hold, func and scan | 0 ns | setup +0.394, hold +0.345 | setup +2.367, hold +0.098 | goral_qe sign-off | met |
-| goral_chip setup, func and scan | 0 ns | +0.064 (func), +17.517 (scan) | +4.527 (func), +18.813 (scan) | goral_chip sign-off | met |
-| goral_chip hold, func and scan | 0 ns | +0.185 | +0.080 (func and scan) | goral_chip sign-off | met |
-| Clock-pin slew, typical corner | 150 ps | 96 ps, none over | | goral_chip sign-off | met |
-| Flat timing, both levels, both modes | 0 ns | setup +0.064 (func), hold +0.185 | setup +4.527, hold +0.080 | own flat timing, run after the sign-off | met |
-| Clock insertion, from the clk_core pad | 3.5 ns | 3.291 | 1.485 | own clock report | met |
-| Clock window over all sink groups | 0.6 ns | 0.526 | 0.298 | own clock report | met |
-| Hold-buffer area | under 10% | 1.46% goral_chip, 0.61% goral_qe | | own hold-buffer script | met |
+| goral_chip setup, func and scan | 0 ns | +0.103 (func), +17.507 (scan) | +4.527 (func), +18.809 (scan) | goral_chip sign-off | met |
+| goral_chip hold, func and scan | 0 ns | +0.190 | +0.080 (func and scan) | goral_chip sign-off | met |
+| Clock-pin slew, typical corner | 150 ps | 97 ps, none over | | goral_chip sign-off | met |
+| Flat timing, both levels, both modes | 0 ns | setup +0.103 (func), hold +0.190 | setup +4.527, hold +0.080 | own flat timing | met |
+| Clock insertion, from the clk_core pad | 3.5 ns | 3.296 | 1.485 | own clock report | met |
+| Clock window over all sink groups | 0.6 ns | 0.529 | 0.297 | own clock report | met |
+| Hold-buffer area | under 10% | 1.50% goral_chip, 0.61% goral_qe | | own hold-buffer script | met |
 | CBR latency | 24 cycles | 21 cycles | 21 cycles | own latency script; 20 in the RTL bench | met |
 | Ingress and egress rate | 3.70 cells/us | 3.7029 and 3.7029 | | bench figures | met in RTL |
 | Static IR drop, full load | 2.0% chip, 1.0% goral_qe | 0.770% VDD, 0.599% VSS (goral_chip); 0.506%, 0.083% (goral_qe) | | own power script (goral_qe sign-off: 0.073%) | met by the stand-in |
-| Power, full load | | 97.68 mW for the chip with goral_qe's 15.14 mW | | own power script | reported |
+| Power, full load | | 97.67 mW for the chip with goral_qe's 15.14 mW | | own power script | reported |
 | Cells, both levels | about 30,000 | 17,081 goral_chip and 14,534 goral_qe after synthesis | | sign-off figures | met |
 | Utilization | 52% | 52.6% placed, 55.6% routed (reported) | | own utilization script | met |
 | DRC and LVS | no marker | 0 markers, LVS pass | | sign-off | met |
@@ -122,19 +112,21 @@ Faults of the sign-off command, each with its stand-in:
   netlists, a SAIF of the measured window, analyze_power_grid from the
   supply pads) stands in. These rows were tried again with sign-off 1.6d
   on the third clean build's databases, on the clock-region run's and in
-  the fifth, sixth and seventh clean builds, and failed as before.
+  the fifth to eighth clean builds, and failed as before.
 - goral_qe's mutant check gates an SRAM's clock pin when it draws a mutant
   inside the SRAM wrapper, and its zero-delay run then takes the macro's
   clock edge after the registers that drive it. The three SRAM wrappers
   are therefore simulated as written ([[mutants.keep]]), so the draw leaves
   out their two enable gates (doc/verification.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is tag v1.0. It contains the RTL frozen at c02f03a with the
-later change 0075cd2, both levels' flows and constraints, the sign-off
-configurations and the pending list, and these build products, made by
-make from a clean checkout (`make signoff`, then `make views`):
+Release 1.1 is commit bb80aa1, tagged v1.1 (`git tag v1.1 bb80aa1` makes
+the tag again in a clone that lacks it). It contains the RTL frozen at
+c02f03a with the later change 0075cd2, both levels' flows and constraints,
+the sign-off configurations and the pending list, and these build
+products, made by make from a clean checkout of it (`make signoff`, then
+`make views`), in the eighth clean build:
 
 - goral_chip.gds with seal ring and fill, goral_qe's block GDS;
 - LEF abstracts of goral_qe and of the die with its pad openings;
@@ -144,15 +136,19 @@ make from a clean checkout (`make signoff`, then `make views`):
   modes, for both levels;
 - doc/pads.rst (pad list in bonding order, generated by
   scripts/views/pads.py) and doc/integration.rst (board, power, reset,
-  ring, scan and open items).
+  ring, scan, the model against the netlist, and open items).
 
-Verdicts at the release, `signoff run --release`: goral_qe SIGNOFF FAIL,
-28 passed, failed only mutants; goral_chip (the clean build's database)
-SIGNOFF FAIL, 22 passed. Variant r1eco was signed off whole without
---release. The release is not signed off. Its records are in
-runs/release_1_0.rst; the Status section above gives the later figures of
-the seventh clean build, which no release tag marks yet: its `make views`
-and goral_chip's `--release` run have not been run.
+Verdicts at the release, `signoff run --release` on the build's
+databases: goral_qe SIGNOFF PASS, 29 passed; goral_chip SIGNOFF FAIL, 28
+passed, failed gatesim, power and ir, the three faults of the sign-off
+command above, which the release bars count as failures. goral_qe is
+signed off; goral_chip is not, for those three rows alone, and their
+stand-ins pass. The records are in runs/release_1_1.rst.
+
+Release 1.0 (commit f444a14, tag v1.0) came before the closure of the
+clock, the scan-mode hold and the slew limits: its `--release` runs gave
+goral_qe SIGNOFF FAIL (mutants) and goral_chip SIGNOFF FAIL, 22 passed
+(runs/release_1_0.rst).
 
 ## Using the repository
 
@@ -175,9 +171,10 @@ check with its bad-input cases, goral_chip's synthesis, and `signoff run
 --early` on both levels. It took about 6 minutes on a clean clone of commit
 65c29f6, beside a running build.
 
-Full build and sign-off, from a clean checkout (3 h 13 min on this machine
-at commit 44fec11, with goral_qe's sign-off beside the chip flow and the
-own checks beside goral_chip's sign-off; 5 h 32 min at commit 029ea00 with
+Full build and sign-off, from a clean checkout (3 h 17 min on this machine
+at commit bb80aa1, with goral_qe's sign-off beside the chip flow, nine
+own checks beside goral_chip's sign-off and three after it; 5 h 32 min at
+commit 029ea00 with
 every step in turn. Run one chip sign-off at a time, since it takes 18 GB):
 
     make signoff        # both flows, clock leaf repeaters, the routed repair
