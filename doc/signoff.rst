@@ -205,10 +205,10 @@ flat timing read -0.126 ns where sign-off read +0.042 ns on the same routed
 chip; with the platform's revision the two agree (runs/flat_timing_liberty.rst).
 The chip's margin on that path is therefore smaller than the difference
 between the two revisions: a move to revision 0.1.4 needs the flow's repair
-run against it. The seventh clean build's routed chip, timed flat with
-``--cell-liberty kit``, misses setup by 0.096 ns on the same path with 0.1.4
-(+0.064 ns with 0.1.3) and keeps +0.042 ns of hold at the fast corner
-(runs/liberty_0_1_4_probe.rst). The clock report, the latency check and the
+run against it. The eighth clean build's routed chip, timed flat with
+``--cell-liberty kit``, misses setup by 0.061 ns on the same path with 0.1.4
+(+0.103 ns with 0.1.3) and keeps +0.043 ns of hold at the fast corner; the
+seventh build's read -0.096 ns (+0.064 ns) (runs/liberty_0_1_4_probe.rst). The clock report, the latency check and the
 hand-off views' comparison read the same files as flat timing.
 
 Clock report

@@ -510,12 +510,12 @@ of each run is beside this table.
      - 0 markers, LVS pass
      - 616,818
    * - liberty_0_1_4_probe
-     - the commit that adds --cell-liberty to flat timing, on the seventh clean build's databases (44fec11)
+     - a6c727b (adds --cell-liberty to flat timing), on the seventh (44fec11) and eighth (bb80aa1) clean builds' databases
      - both levels, flat
      - own flat timing with each cell Liberty revision, no flow step
-     - +0.064 with 0.1.3; -0.096 with 0.1.4
-     - 0.000; -0.096
-     - +0.080 fast; +0.042 fast
+     - seventh: +0.064 with 0.1.3, -0.096 with 0.1.4; eighth: +0.103, -0.061
+     - 0.000; -0.096 (seventh), -0.061 (eighth)
+     - +0.080 fast with 0.1.3; +0.042 (seventh), +0.043 (eighth) with 0.1.4
      - -
      - -
      - -

@@ -1,5 +1,5 @@
-Seventh clean build timed with the kit's cell Liberty 0.1.4
-===========================================================
+Clean builds timed with the kit's cell Liberty 0.1.4
+====================================================
 
 A probe, no flow step. The flow and sign-off time the standard cells with
 the platform's Liberty, revision 0.1.3; the kit's libs.ref holds revision
@@ -56,7 +56,41 @@ clean build's flat timing and sign-off.
 What it shows
 -------------
 
-The chip is closed against revision 0.1.3 only. With 0.1.4 one path misses
-setup by 0.096 ns at the slow corner and hold keeps +0.042 ns at the fast
-corner. A move to 0.1.4 needs the flow (placement, tree, repair and the
+The chip is closed against revision 0.1.3 only. With 0.1.4 one path of the
+seventh build misses setup by 0.096 ns at the slow corner and hold keeps
++0.042 ns at the fast corner. A move to 0.1.4 needs the flow (placement, tree, repair and the
 routed repair) and sign-off to read it; no such run was made.
+
+Eighth clean build
+------------------
+
+The same run with ``--cell-liberty kit`` on the eighth clean build's final
+databases and sign-off extraction (commit bb80aa1, runs/clean_build_8.rst),
+against that build's own flat timing with the platform's files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Platform, revision 0.1.3 (the build's flat timing)
+     - Kit, revision 0.1.4
+   * - setup func slow
+     - +0.103 ns
+     - -0.061 ns, 1 failing endpoint (the same path)
+   * - setup scan slow
+     - +17.507 ns
+     - +17.476 ns
+   * - hold slow (both modes)
+     - +0.190 ns
+     - +0.145 ns
+   * - setup func fast
+     - +4.527 ns
+     - +4.519 ns
+   * - hold fast (both modes)
+     - +0.080 ns
+     - +0.043 ns
+
+The run failed its two run-name checks for the reason above; link (46,719
+leaves, all modelled) and parasitics (0 loaded nets without) passed. The
+difference on the worst path is 0.164 ns, so the margin of +0.103 ns with
+0.1.3 does not cover the move to 0.1.4 in this build either.

@@ -55,11 +55,10 @@ Weaknesses that stay:
   same in every build and has little margin (+0.103 ns here, after
   the routed repair; -0.912 ns on the first extraction).
 - The flow and sign-off read the platform's cell Liberty revision 0.1.3.
-  Timed flat with the kit's revision 0.1.4, the seventh clean build's
-  routed chip misses setup on that path by 0.096 ns (+0.064 ns with
-  0.1.3) and keeps +0.042 ns of hold at the fast corner
-  (runs/liberty_0_1_4_probe.rst); the eighth build was not timed with
-  0.1.4, and no flow run has repaired against it.
+  Timed flat with the kit's revision 0.1.4, this build's routed chip
+  misses setup on that path by 0.061 ns (+0.103 ns with 0.1.3) and keeps
+  +0.043 ns of hold at the fast corner (runs/liberty_0_1_4_probe.rst); no
+  flow run has repaired against 0.1.4.
 - The window counts the out_clk pad input in place of the out_clk divider's
   own clock pin, which the specification's clocking section taps early by
   its clock-to-output and pad wire; counted as a flop, the divider would
