@@ -39,8 +39,10 @@ row names another run:
 
 The make's summary therefore reads NOT SIGNED OFF and the make exits with
 an error: it counts only SIGNOFF PASS, and goral_chip's verdict is OPEN.
-No further design or flow change can close the three open rows; they wait
-on the command (see the faults below).
+The three open rows wait on the command (see the faults below): the
+gate-level fault goes away only when the line slices' clock gates are
+rewritten as register enables, which would remove the entry clock gates
+of the specification's line slices section, so the design keeps them.
 
 Closed on the clean build: setup and hold in both modes at every corner,
 clock insertion and window at both corners, clock-pin slew, the
@@ -167,8 +169,8 @@ on goral_chip and `--only lock,design` on goral_qe, the goral_qe flow through
 global placement with its gates (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies), the floorplan and scan
 check with its bad-input cases, goral_chip's synthesis, and `signoff run
---early` on both levels. It took about 6 minutes on a clean clone of commit
-65c29f6, beside a running build.
+--early` on both levels. It took about 7 minutes on a clean clone of commit
+0fe0b08, with an empty HOME, beside one run of the flat timing script.
 
 Full build and sign-off, from a clean checkout (3 h 17 min on this machine
 at commit bb80aa1, with goral_qe's sign-off beside the chip flow, nine
