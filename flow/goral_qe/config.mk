@@ -68,7 +68,7 @@ export CAP_MARGIN = 30
 export PRE_IO_PLACEMENT_TCL = $(QE_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(QE_DIR)/stitch.tcl
 export POST_RESIZE_TCL = $(LIB_DIR)/connect.tcl
-export POST_DETAIL_PLACE_TCL = $(LIB_DIR)/connect.tcl
+export POST_DETAIL_PLACE_TCL = $(QE_DIR)/guard.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 

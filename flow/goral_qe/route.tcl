@@ -3,11 +3,8 @@
 # Set the layers and their adjustments
 source $::env(GORAL_ROOT)/flow/lib/routing.tcl
 
-# Guard the input pins
-# The chip sees goral_qe through an abstract with no antenna values, so a
-# chip wire that reaches an input pin ahead of its driver charges the gates
-# inside unseen. A diode beside each input pin takes that charge.
-guard_block_inputs sg13g2_antennanp
+# The input pins' antenna diodes were placed after detailed placement
+# (flow/goral_qe/guard.tcl).
 
 # Buffer slow SRAM inputs
 # Single-stage gates such as sg13g2_o21ai_1 drive some bit masks straight

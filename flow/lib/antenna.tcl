@@ -7,6 +7,7 @@ proc guard_block_inputs {diode} {
   set master [[ord::get_db] findMaster $diode]
   set core [$block getCoreArea]
   set count 0
+  set ::block_input_guards {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
       continue
@@ -23,8 +24,34 @@ proc guard_block_inputs {diode} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
+    lappend ::block_input_guards [list $inst $bterm]
     incr count
   }
   puts "Antennas: $count $diode cells beside the input pins"
   return $count
+}
+
+# Fix the input guards where the legalizer put them
+# Later repair buffers then go round the diodes and not the other way. A
+# diode that the legalizer had to move far from its pin would be joined to
+# the pin only on a high layer, and would not take the charge of the wire
+# that the chip brings to the pin, so the distance is reported.
+proc fix_block_input_guards {} {
+  set distances {}
+  foreach entry $::block_input_guards {
+    lassign $entry inst bterm
+    $inst setPlacementStatus FIRM
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set cell [$inst getBBox]
+    set dx [expr {max(0, max([$cell xMin] - [$box xMax], [$box xMin] - [$cell xMax]))}]
+    set dy [expr {max(0, max([$cell yMin] - [$box yMax], [$box yMin] - [$cell yMax]))}]
+    lappend distances [expr {($dx + $dy) / 1000.0}]
+  }
+  set distances [lsort -real $distances]
+  set count [llength $distances]
+  if {$count == 0} {
+    error "fix_block_input_guards: no input guards were made"
+  }
+  puts [format "Antennas: %d input guards fixed, distance to the pin %.2f um median, %.2f um at most" \
+    $count [lindex $distances [expr {$count / 2}]] [lindex $distances end]]
 }
