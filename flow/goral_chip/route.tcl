@@ -51,6 +51,42 @@ foreach entry $guarded {
 }
 puts "Antennas: $count diodes at the goral_qe boundary"
 
+# Guard the far-driven SRAM inputs
+# The SRAM's LEF gives each input pin 1.8 um2 of partial metal on Metal2,
+# but the kit's antenna deck, with a diode counted only on the layers that
+# join it, found 12 um2 of the macro's own metal on the gate of slice 1's
+# A_MEN (a ratio of 62 before any chip wire) on the eighth clean build, and
+# 242 with the chip's wire, against 200, where check_antennas had passed
+# (runs/antenna_strict.rst). A diode goes beside each SRAM input whose
+# driver lies more than 100 um away.
+set sram_guards 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK" || $inst eq $qe} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set mterm [$iterm getMTerm]
+    if {$net eq "NULL" || [$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    lassign [$iterm getAvgXY] ok px py
+    if {!$ok} continue
+    set far 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lassign [[$other getInst] getLocation] dx dy
+        if {abs($px - $dx) + abs($py - $dy) > 100000} {
+          set far 1
+        }
+      }
+    }
+    if {!$far} continue
+    set diode_inst [odb::dbInst_create $block $diode sram_antenna_[incr sram_guards]]
+    $diode_inst setLocation $px $py
+    $diode_inst setPlacementStatus PLACED
+    [$diode_inst findITerm A] connect $net
+  }
+}
+puts "Antennas: $sram_guards diodes beside far-driven SRAM inputs"
+
 # Legalize the diodes
 global_connect
 detailed_placement
