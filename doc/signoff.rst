@@ -7,7 +7,8 @@ each level, goral_qe first and then goral_chip, from the configurations in
 not: flat timing across both levels, the clock tree per sink group, the
 hold-buffer area, the latency at each corner, the chip's utilization, a
 four-state reset run, gate-level runs of the chip testbench, the scan shift,
-and the power and static drop under the workload. A report of the cell area
+the power and static drop under the workload, and antenna ratios with
+diodes counted per layer. A report of the cell area
 at every flow stage runs with them. The design is signed off when one run of
 ``make signoff`` gives ``SIGNOFF PASS`` at both levels and every own check
 passes.
@@ -85,6 +86,9 @@ exception, since it judges no limit (see Area by stage).
    * - area by stage
      - ``make area-report``
      - every stage database of both levels
+   * - antenna ratios per layer
+     - ``python3 scripts/signoff/antenna_strict.py``
+     - the chip's GDS with seal ring and fill, which holds goral_qe's
 
 The final databases are ``6_final.odb`` in the flow's results of each level,
 for the variant in QE_VARIANT and CHIP_VARIANT (base by default). The SPEF
@@ -140,6 +144,11 @@ These are the requirements' targets that the own checks hold the design to.
      - at most 1.0% of 1.08 V on VDD and on VSS inside goral_qe, and 2.0% in
        goral_chip, which share the 3% per rail because their drops add
      - workload activity, slow_1p08V_125C
+   * - antenna ratios per layer
+     - no gate over the kit's antenna rules (metal to gate area at most 200,
+       cumulative from Metal1), with a diode counted on a layer only when
+       the layers up to it join the diode to the gate
+     - the chip's GDS
 
 Flat timing
 -----------
@@ -758,6 +767,28 @@ Floating fill was not modelled, and no analytic bound was derived. Only
 goral_chip's top cell was extracted with fill, at the slow and fast corners
 in func mode.
 
+Antenna ratios per layer
+------------------------
+
+Sign-off's antenna check and the kit's antenna deck credit a net with a
+diode, or a driver's drain, on every layer once any layer joins it. A chip
+wire that lands on an input pin of goral_qe or of an SRAM ahead of its
+driver then passes, although it charges the gate alone while its layer is
+etched; the first probe found eleven such gates on the eighth clean build
+(runs/antenna_strict.rst). ``antenna_strict.py`` runs the kit's
+``antenna.drc`` with three expressions edited at run time, in its output
+folder (``build/own_checks/antenna_strict/LEVEL/``), so that a diode counts
+on a layer only when the layers up to it join it to the gate, and no net is
+credited with a diode as a whole. The kit's file is not copied into the
+repository. The script fails when the kit's deck no longer holds each of
+the three expressions exactly once, when KLayout stops or passes its
+time-out (90 min by default), when the report lacks any of the rules
+Ant.b_Metal1 to Ant.b_TopMetal2, and when any gate is over a rule. It lists
+the 30 worst gates with their cumulative ratio. ``--level goral_qe`` runs
+goral_qe's own GDS, which has no chip wire on its pins and so shows only
+what lies inside it. The chip's run takes about 25 minutes with four
+threads.
+
 Test cases
 ----------
 
@@ -810,6 +841,10 @@ CASES_OUT, ``build/tests/signoff/`` by default.
      - a copy of the chip's synthesized netlist in which the first two-input
        NAND (an address bit of the line write in buffer_control) is a NOR
      - ``synth/test=latency``
+   * - ``unguarded_inputs.py``
+     - a copy of goral_qe's GDS with every placement of sg13g2_antennanp
+       taken out (run on goral_qe's GDS, since the chip's takes half an hour)
+     - ``goral_qe``
 
 Flat timing writes each level's netlist from its database, so the case names
 only the databases, and ``run.sh`` stops at once when CHIP_NETLIST or

@@ -178,6 +178,20 @@ else
   judge $name "$work/gate_good.log" "$work/gate_bad.log"
 fi
 
+# Antenna ratios per layer on goral_qe's GDS without its diodes
+# The chip's GDS takes half an hour, so goral_qe's own GDS stands for both.
+name=unguarded_inputs.py
+echo "Case $name: antenna ratios per layer"
+rm -f "$work/unguarded_inputs.gds"
+CASE_GOOD=$qe_results/6_final.gds CASE_BAD=$work/unguarded_inputs.gds \
+  "${PYTHON_EXE:-python3}" "$cases/$name" > "$work/antenna_edit.log" 2>&1
+if made "$work/unguarded_inputs.gds" $name; then
+  antenna=(python3 "$scripts/antenna_strict.py" --level goral_qe)
+  "${antenna[@]}" --gds "$qe_results/6_final.gds" --out "$work/antenna_good" > "$work/antenna_good.log" 2>&1
+  "${antenna[@]}" --gds "$work/unguarded_inputs.gds" --out "$work/antenna_bad" > "$work/antenna_bad.log" 2>&1
+  judge $name "$work/antenna_good.log" "$work/antenna_bad.log"
+fi
+
 if [ "$failed" -ne 0 ]; then
   echo "Sign-off script cases: FAIL"
   exit 1
