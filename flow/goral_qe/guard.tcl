@@ -12,8 +12,9 @@ source $::env(GORAL_ROOT)/flow/lib/connect.tcl
 # the pins full of hold buffers and were legalized 35 to 142 um away, and
 # the stricter antenna deck found ten input gates up to a ratio of 511 on
 # Metal4 (runs/antenna_strict.rst). Here they are placed before the tree
-# and its hold repair, and fixed.
-guard_block_inputs sg13g2_antennanp
+# and its hold repair, and fixed. The clock port's diode waits for the
+# tree (flow/goral_qe/route.tcl), whose builder would take it for a sink.
+guard_block_inputs sg13g2_antennanp later
 detailed_placement
 fix_block_input_guards
 global_connect

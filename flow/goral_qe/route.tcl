@@ -3,8 +3,11 @@
 # Set the layers and their adjustments
 source $::env(GORAL_ROOT)/flow/lib/routing.tcl
 
-# The input pins' antenna diodes were placed after detailed placement
-# (flow/goral_qe/guard.tcl).
+# Guard the clock port
+# The other input pins got their diodes after detailed placement
+# (flow/goral_qe/guard.tcl). The clock port's waits for the tree, so that
+# the tree builder does not take it for a sink.
+guard_block_inputs sg13g2_antennanp only
 
 # Buffer slow SRAM inputs
 # Single-stage gates such as sg13g2_o21ai_1 drive some bit masks straight

@@ -1,15 +1,27 @@
 # Boundary antenna diodes
 
 # Place a diode cell beside the pin of every signal input of the block and
-# join it to the pin's net. Returns the number of diodes.
-proc guard_block_inputs {diode} {
+# join it to the pin's net. With clocks "later", the clock ports are left
+# out, and with clocks "only", only they are guarded: a diode placed before
+# the tree would become one of its sinks. Returns the number of diodes.
+proc guard_block_inputs {diode {clocks all}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $diode]
   set core [$block getCoreArea]
   set count 0
   set ::block_input_guards {}
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set is_clock [expr {[$bterm getName] in $clock_ports}]
+    if {($clocks eq "later" && $is_clock) || ($clocks eq "only" && !$is_clock)} {
       continue
     }
     set net [$bterm getNet]
@@ -27,7 +39,7 @@ proc guard_block_inputs {diode} {
     lappend ::block_input_guards [list $inst $bterm]
     incr count
   }
-  puts "Antennas: $count $diode cells beside the input pins"
+  puts "Antennas: $count $diode cells beside the input pins (clock ports: $clocks)"
   return $count
 }
 
