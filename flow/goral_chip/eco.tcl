@@ -177,34 +177,53 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
 }
+# Release and keep again the kept cells around a repair
+# The kept cells are the tester input delay chains. A repair adds a buffer
+# ahead of a path's loads, and a kept load is passed over: where the only
+# load was a chain's first cell, the hold repair stopped with RSZ-3009
+# (insert_buffer failed on the pad's p2c pin, in_data[4], scan pass of the
+# sixth clean build's first round), and repair_design with RSZ-3006 (the
+# flow's hold buffer hold10835, an sg13g2_dlygate4sd3_1 beside the
+# in_data[1] pad, drives the 924 um net to that chain, whose slew it found
+# over the limit and could neither size within the footprint nor buffer,
+# func pass of the ninth clean build's first round). The repairs may add
+# buffers ahead of the chains, but a chain cell whose master changed stops
+# the round, so the chains stay as built.
+proc release_kept_cells {} {
+  set released {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend released $inst
+    }
+  }
+  return $released
+}
+proc keep_cells_again {released masters repair} {
+  foreach inst $released {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ne [dict get $masters $name]} {
+      error "ECO: the $repair changed the kept cell $name to [[$inst getMaster] getName]"
+    }
+    $inst setDoNotTouch 1
+  }
+  puts "ECO: [llength $released] kept cells released for the $repair and kept again"
+}
 if {$mode eq "func"} {
+  set released [release_kept_cells]
   repair_design_helper
   repair_timing_helper -setup
+  keep_cells_again $released $masters "design and setup repair"
 }
 if {$mode eq "recover"} {
   repair_timing -recover_power $::env(ECO_RECOVER_PERCENT) -setup_margin $::env(ECO_RECOVER_MARGIN) -verbose
   eco_summary recovered
 }
 
-# Release the kept cells for the hold repair alone
-# The hold repair adds a buffer ahead of a path's violating loads, and a
-# kept load is passed over: where the only loads were the tester input
-# delay chain's first cell, the repair stopped with RSZ-3009 (insert_buffer
-# failed on the pad's p2c pin, in_data[4], scan pass of the sixth clean
-# build's first round). The hold repair only adds buffers and sizes the
-# ones it adds, so the chains stay as built and are kept again after it.
-set released {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend released $inst
-  }
-}
+# Release the kept cells for the hold repair
+set released [release_kept_cells]
 repair_timing_helper -hold
-foreach inst $released {
-  $inst setDoNotTouch 1
-}
-puts "ECO: [llength $released] kept cells released for the hold repair and kept again"
+keep_cells_again $released $masters "hold repair"
 
 # Legalize the new and resized cells and drop the wires of changed nets
 # Only cells that are new or have another master move. A net whose pins
