@@ -549,3 +549,43 @@ of each run is beside this table.
      - -
      - 0 markers, LVS pass
      - 616,938
+   * - tool_rows_retry
+     - bb80aa1, on the eighth clean build's databases
+     - goral_chip
+     - signoff run --only gatesim,power,ir with signoff 1.6d: all three open as before, 0 of 24 gate-level items
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - antenna_strict, probe
+     - bb80aa1, the eighth clean build's GDS
+     - both levels, GDS
+     - the kit's antenna deck with diodes counted per layer, by hand: 11 gates over 200 on Metal4 and above (10 goral_qe input hold buffers up to 510.6, slice 1's SRAM A_MEN 241.8); goral_qe's GDS alone clean
+     - -
+     - -
+     - -
+     - -
+     - 88 markers (22 gate shapes)
+     - -
+   * - antenna_strict, aborted build
+     - 0021b45 (make signoff on a clean checkout, stopped after goral_qe's flow)
+     - goral_qe
+     - goral_qe's flow: its clk_core diode, placed before the tree, had become a clock leaf sink; fixed in fe172e7
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - clean_build_9
+     - fe172e7 (make signoff on a clean checkout), resumed with 5204511 from the routed repair
+     - both
+     - goral_qe SIGNOFF PASS (28); goral_chip's routed repair stopped on RSZ-3006 (fixed in 5204511), resumed and routed; cut off by a shutdown during goral_chip's sign-off
+     - +0.220 (goral_chip, routed repair round 2)
+     - -
+     - +0.081 fast
+     - -
+     - -
+     - -
