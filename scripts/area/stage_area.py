@@ -21,7 +21,7 @@ STAGES = ["1_synth", "2_floorplan", "3_3_place_gp", "3_4_place_resized", "3_5_pl
 # the synthesized database first, in classify().
 NAME_RULES = [
     ("fill", r"^FILLER_\d+_\d+$"),
-    ("antenna diodes", r"^(ANTENNA_\d+|qe_antenna_\d+|\w+_antenna)$"),
+    ("antenna diodes", r"^(ANTENNA_\d+|qe_antenna_\d+|sram_antenna_\d+|\w+_antenna)$"),
     ("clock tree", r"^(clkbuf_.+|clkload\d+|clock_\w+)$|_(branch_delay|clock_delay|clock_repeater)\d*$|_clock_tap$"),
     ("scan stitch", r"^(scan_input_gate_\d+|scan_lockup_\d+_\d+(_tie)?|scan_(in|out)_\d+_buffer)$"),
     ("hold buffers", r"(^|/)hold\d+$"),
