@@ -96,7 +96,7 @@ fewer connected pins through the abstract than in the netlist. The eight
 sessions take about 2 minutes, and the table is written to
 build/views_dev/compare/summary.txt.
 
-In the eighth clean build (runs/clean_build_8.rst, commit bb80aa1, ``make
+In the tenth clean build (runs/clean_build_10.rst, commit 5204511, ``make
 views`` then ``make views-compare`` on its databases, both sessions on the
 platform's cell Liberty), the whole chip's worst setup and hold slack were
 the same in both sessions in every mode and corner. At the boundary the
@@ -112,33 +112,33 @@ netlist, so a positive figure is optimistic).
      - Out of goral_qe, setup
      - Out of goral_qe, hold
    * - func, slow
-     - +0.182
-     - +0.003
-     - -0.140
-     - +0.101
+     - +0.212
+     - +0.083
+     - -0.175
+     - +0.106
    * - scan, slow
-     - +0.182
-     - +0.003
-     - -0.132
-     - +0.101
+     - +0.212
+     - +0.083
+     - -0.126
+     - +0.106
    * - func, fast
-     - +0.075
-     - +0.024
-     - -0.056
-     - +0.039
+     - +0.094
+     - +0.049
+     - -0.067
+     - +0.040
    * - scan, fast
-     - +0.075
-     - +0.024
-     - -0.054
-     - +0.039
+     - +0.094
+     - +0.049
+     - -0.048
+     - +0.040
 
-In the netlist session the worst boundary slacks were 5.352 ns setup into
-goral_qe (func, slow) and 0.222 ns hold out of it (func and scan, fast). The
-model is up to 0.101 ns optimistic on hold out of goral_qe, so judge hold
+In the netlist session the worst boundary slacks were 5.134 ns setup into
+goral_qe (func, slow) and 0.176 ns hold out of it (func and scan, fast). The
+model is up to 0.106 ns optimistic on hold out of goral_qe, so judge hold
 at the boundary on the netlists. The cause of the difference was not
-analysed. The third clean build (runs/clean_build_3.rst) had given
-differences of the same sign and size (up to +0.207 ns into goral_qe on
-setup and +0.115 ns out of it on hold).
+analysed. The eighth clean build (runs/clean_build_8.rst) had given
+differences of the same sign and size (up to +0.182 ns into goral_qe on
+setup and +0.101 ns out of it on hold).
 
 Pads and board timing
 ---------------------
@@ -169,7 +169,7 @@ receivers. Each side of the ring has one pad each of IOVDD, VDD, VSS and
 IOVSS at positions 11 to 14. Bond all 16 and decouple each pair at its
 leads.
 
-The figures below come from the eighth clean build (runs/clean_build_8.rst),
+The figures below come from the tenth clean build (runs/clean_build_10.rst),
 with the activity of the testbench's sustained workload on the final
 netlists, at the slow corner. The typical and fast corners and the IOVDD
 supply were not analyzed.
@@ -181,14 +181,14 @@ supply were not analyzed.
      - goral_chip (with goral_qe)
      - goral_qe
    * - VDD power, workload
-     - 97.67 mW
-     - 15.14 mW
+     - 97.70 mW
+     - 15.37 mW
    * - Static drop on VDD, of 1.08 V
-     - 0.770% (limit 2.0%)
-     - 0.506% (limit 1.0%)
+     - 0.771% (limit 2.0%)
+     - 0.415% (limit 1.0%)
    * - Static drop on VSS, of 1.08 V
-     - 0.599% (limit 2.0%)
-     - 0.083% (limit 1.0%)
+     - 0.600% (limit 2.0%)
+     - 0.159% (limit 1.0%)
 
 Reset
 -----
@@ -394,10 +394,10 @@ Clock report
 
 The clock per sink group, at the slow and fast corners, is in the clock
 report page (clock_report.rst), which ``scripts/signoff/clock_report.py``
-generated from the eighth clean build (runs/clean_build_8.rst, ``make
-signoff`` on a clean checkout of commit bb80aa1). The insertion limit is
-3.5 ns and the window limit 0.6 ns. Both are met: insertion 3.296 ns
-slow and 1.485 ns fast, window 0.529 ns slow and 0.297 ns
+generated from the tenth clean build (runs/clean_build_10.rst, ``make
+signoff`` on a clean checkout of commit 5204511). The insertion limit is
+3.5 ns and the window limit 0.6 ns. Both are met: insertion 3.199 ns
+slow and 1.480 ns fast, window 0.433 ns slow and 0.293 ns
 fast. The out_clk divider is tapped early and counts for insertion only;
 the out_clk pad input stands in the window for it.
 
@@ -405,8 +405,9 @@ Open items
 ----------
 
 These items of the sign-off pending list stand for both levels of the
-eighth clean build (runs/clean_build_8.rst, commit bb80aa1), whose every
-other check passed at both levels.
+tenth clean build (runs/clean_build_10.rst, commit 5204511), whose every
+other check passed at both levels, but for the project's area report,
+which failed on its own naming of 41 new diodes (fixed after the build).
 Where sign-off cannot judge an item, the figure is the one that stands in
 for it.
 
@@ -423,5 +424,5 @@ for it.
      - None.
    * - Power and IR drop
      - Sign-off's power and IR checks take their activity from that run and
-       fail with it. The project's full-load script stands in: 97.67 mW at the slow corner for the chip with goral_qe's 15.14 mW, static drop 0.770% on VDD and 0.599% on VSS (goral_chip) and 0.506% and 0.083% (goral_qe) of 1.08 V, on the eighth clean build.
+       fail with it. The project's full-load script stands in: 97.70 mW at the slow corner for the chip with goral_qe's 15.37 mW, static drop 0.771% on VDD and 0.600% on VSS (goral_chip) and 0.415% and 0.159% (goral_qe) of 1.08 V, on the tenth clean build.
      - Use these figures for the supply design.

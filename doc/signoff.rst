@@ -868,11 +868,13 @@ failing on bad inputs.
 Results
 -------
 
-The checks last ran in the eighth clean build (runs/clean_build_8.rst,
-``make signoff`` on a clean checkout of commit bb80aa1), and the table is
-its. Every check passed inside the make; flat timing, the clock report and
-the latency check ran after goral_chip's sign-off, whose report and
-extraction they read.
+The checks last ran in the tenth clean build (runs/clean_build_10.rst,
+``make signoff`` on a clean checkout of commit 5204511), and the table is
+its. Every check but the area report passed inside the make; flat timing,
+the clock report and the latency check ran after goral_chip's sign-off,
+whose report and extraction they read. The area report failed on 41 cells
+that no rule of its named (the diodes beside the line-slice SRAM inputs);
+with commit d27c024's rule it passes on the same databases, run by hand.
 
 .. list-table::
    :header-rows: 1
@@ -882,13 +884,13 @@ extraction they read.
      - Figures
    * - flat timing
      - pass
-     - func setup +0.103 ns slow, +4.527 ns fast;
-       hold +0.190 ns slow, +0.080 ns fast; scan setup
-       +17.507 ns slow, scan hold +0.080 ns fast
+     - func setup +0.220 ns slow, +4.529 ns fast;
+       hold +0.157 ns slow, +0.081 ns fast; scan setup
+       +17.480 ns slow, scan hold +0.081 ns fast
    * - clock report
      - pass
-     - insertion 3.296 ns slow, 1.485 ns fast; window
-       0.529 ns slow, 0.297 ns fast
+     - insertion 3.199 ns slow, 1.480 ns fast; window
+       0.433 ns slow, 0.293 ns fast
    * - latency
      - pass
      - 21 cycles at both corners (limit 24)
@@ -897,7 +899,7 @@ extraction they read.
      - 52.6% placed, 55.6% routed (reported)
    * - hold buffers
      - pass
-     - 1.50% goral_chip, 0.61% goral_qe
+     - 1.43% goral_chip, 0.61% goral_qe
    * - four-state
      - pass
      - 19 of 19
@@ -909,9 +911,13 @@ extraction they read.
      - 8 chains, 7,243 flops
    * - power
      - pass
-     - 97.67 mW, VDD 0.770%, VSS 0.599% (chip); 15.14 mW, VDD 0.506%,
-       VSS 0.083% (goral_qe)
+     - 97.70 mW, VDD 0.771%, VSS 0.600% (chip); 15.37 mW, VDD 0.415%,
+       VSS 0.159% (goral_qe)
    * - area report
-     - pass
+     - FAIL in the make; pass by hand with commit d27c024
      - cells and area by class at every stage
+   * - antenna_strict
+     - pass
+     - 0 gate shapes over a rule on the chip's GDS
+
 The misses stand in signoff/pending under the names of the checks.

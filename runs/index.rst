@@ -589,3 +589,23 @@ of each run is beside this table.
      - -
      - -
      - -
+   * - clean_build_10
+     - 5204511 (make signoff on a clean checkout, 4 h 06 min)
+     - both
+     - goral_qe SIGNOFF PASS (28); goral_chip SIGNOFF OPEN (27 passed, open gatesim, power, ir on the command's faults); own checks pass but the area report (41 unclassified SRAM diodes, fixed in d27c024); per-layer antenna check 0 gates over
+     - +0.220 (goral_chip), +0.227 (goral_qe)
+     - 0.000
+     - +0.081 fast
+     - 0
+     - 0 markers, LVS pass
+     - 616,114
+   * - liberty_0_1_4_probe, tenth build
+     - 5204511, the tenth clean build's databases
+     - both, flat
+     - flat timing with the kit's cell Liberty 0.1.4: setup -0.054 at goral_qe's accounting path (+0.228 with 0.1.3), the chip's worst path +0.035
+     - -0.054
+     - -0.054
+     - +0.044 fast
+     - -
+     - -
+     - -

@@ -94,3 +94,59 @@ The run failed its two run-name checks for the reason above; link (46,719
 leaves, all modelled) and parasitics (0 loaded nets without) passed. The
 difference on the worst path is 0.164 ns, so the margin of +0.103 ns with
 0.1.3 does not cover the move to 0.1.4 in this build either.
+
+Tenth clean build
+-----------------
+
+The same script with ``--cell-liberty kit``, run in the tenth clean build's
+checkout on its final databases and sign-off extraction (commit 5204511,
+runs/clean_build_10.rst), with its output in a folder of its own
+(``OWN_CHECKS_OUT``), 94 s. Its run-name and commit checks passed this time,
+since the databases were the checkout's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Platform, revision 0.1.3 (the build's flat timing)
+     - Kit, revision 0.1.4
+   * - setup func slow
+     - +0.220 ns
+     - -0.054 ns, 1 failing endpoint
+   * - setup scan slow
+     - +17.480 ns
+     - +17.449 ns
+   * - hold slow (both modes)
+     - +0.157 ns
+     - +0.110 ns
+   * - setup func fast
+     - +4.529 ns
+     - +4.524 ns
+   * - hold fast (both modes)
+     - +0.081 ns
+     - +0.044 ns
+
+The two worst setup paths at the slow corner, with each revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 0.1.3
+     - 0.1.4
+   * - u_qe/u_accounting/occupancy[6] to u_qe/ctl_rdata[10] (inside
+       goral_qe)
+     - +0.228 ns
+     - -0.054 ns
+   * - u_egress/fill_entry[1] to g_slice[2].u_slice/word_select[2]
+     - +0.220 ns
+     - +0.035 ns
+
+The chip's own worst path now keeps +0.035 ns with 0.1.4. The miss moved
+into goral_qe: its accounting path from the occupancy counter to the
+control read data, a chain of about 40 small gates, loses 0.282 ns with
+0.1.4. goral_qe's worst setup margin in its own sign-off fell from
++0.394 ns in the eighth build to +0.227 ns (this path) in the tenth, with
+its input diodes placed before the tree (runs/antenna_strict.rst); whether
+this path was the eighth build's worst was not read. The design is still closed against
+revision 0.1.3 only; no flow run has repaired against 0.1.4.
