@@ -11,7 +11,7 @@ ace86ea), and the routed repair releases the tester input delay chains for
 every repair (commit 5204511), the fix for the ninth build's stop
 (runs/clean_build_9.rst). Beside the make ran ``signoff run --release`` of
 goral_qe (23:28 to 23:42, during the chip flow), ``make views`` and ``make
-views-compare`` (02:31 to 02:36, during the own checks), and
+views-compare`` (02:26 to 02:31, during the own checks), and
 ``signoff run --release`` of goral_chip from 02:44, after the make's own
 sign-off of goral_chip had ended (runs/release_1_2.rst). The make ran
 longer than the eighth build's 3 h 17 min: the chip flow took 6,622 s

@@ -609,3 +609,13 @@ of each run is beside this table.
      - -
      - -
      - -
+   * - release_1_2
+     - 5204511 (tag v1.2), the tenth clean build's databases
+     - both
+     - signoff run --release: goral_qe SIGNOFF PASS, 29 passed; goral_chip SIGNOFF FAIL, 28 passed, failed only gatesim, power, ir (the command's faults); make views and views-compare
+     - +0.220
+     - 0.000
+     - +0.081 fast
+     - 0
+     - 0 markers, LVS pass
+     - 616,114

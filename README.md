@@ -10,10 +10,10 @@ admits or discards each cell against its pools, and schedules the egress.
 The core clock is 103.68 MHz, and each bus carries 3.70 million cells per
 second.
 
-![Routed goral_chip of the eighth clean build](runs/clean_build_8.png)
+![Routed goral_chip of the tenth clean build](runs/clean_build_10.png)
 
-The picture shows goral_chip as routed in the eighth clean build
-(runs/clean_build_8.rst): the seven line-slice SRAMs in three rows,
+The picture shows goral_chip as routed in the tenth clean build
+(runs/clean_build_10.rst): the seven line-slice SRAMs in three rows,
 goral_qe in the north-east, and the 96 pads.
 
 ## Status
@@ -21,77 +21,101 @@ goral_qe in the north-east, and the 96 pads.
 The design is not signed off: goral_chip's sign-off leaves three checks
 open on faults of the sign-off command itself, each with a stand-in that
 passes. Every other item of the specification is closed. The figures
-below come from the eighth clean build, `make signoff` on a clean
-checkout of commit bb80aa1 (runs/clean_build_8.rst, 3 h 17 min), unless a
+below come from the tenth clean build, `make signoff` on a clean
+checkout of commit 5204511 (runs/clean_build_10.rst, 4 h 06 min), unless a
 row names another run:
 
-- goral_qe: SIGNOFF PASS, 28 checks passed, as in the third to seventh
+- goral_qe: SIGNOFF PASS, 28 checks passed, as in the third to ninth
   clean builds; with `--release` on the same build, SIGNOFF PASS, 29
   passed.
 - goral_chip: SIGNOFF OPEN, 27 checks passed; open gatesim, power and ir on
   faults of the command, each with its stand-in below. Setup and hold in
-  both modes at every corner, clock-pin slew (97 ps at the typical corner),
+  both modes at every corner, clock-pin slew (76 ps at the typical corner),
   the electrical limits, the power grid, DRC (0 markers), LVS and levels
   pass. With `--release` on the same build, SIGNOFF FAIL, 28 passed,
   failed only those three rows, which the release bars count as failures.
-- The project's own checks: all twelve pass inside the make, flat timing,
-  the clock report and latency after goral_chip's sign-off.
+- The project's own checks: eleven of the twelve passed inside the make,
+  among them the new per-layer antenna check on the chip's GDS (0 gates
+  over a rule, where the eighth build's GDS had eleven). The area report
+  failed on its own naming: 41 diodes beside the line-slice SRAM inputs,
+  new in this build's flow, matched none of its classes. Commit d27c024
+  adds the name, and the report passes on the same databases, run by hand;
+  no clean build has yet run the fixed script.
 
 The make's summary therefore reads NOT SIGNED OFF and the make exits with
-an error: it counts only SIGNOFF PASS, and goral_chip's verdict is OPEN.
-The three open rows wait on the command (see the faults below): the
-gate-level fault goes away only when the line slices' clock gates are
-rewritten as register enables, which would remove the entry clock gates
-of the specification's line slices section, so the design keeps them.
+an error: it counts only SIGNOFF PASS, and goral_chip's verdict is OPEN,
+and the area step failed. The three open rows wait on the command (see the
+faults below): the gate-level fault goes away only when the line slices'
+clock gates are rewritten as register enables, which would remove the
+entry clock gates of the specification's line slices section, so the
+design keeps them.
 
 Closed on the clean build: setup and hold in both modes at every corner,
 clock insertion and window at both corners, clock-pin slew, the
-electrical limits, placement, routing, DRC, LVS, antennas, extraction,
-crossings, the power grid, utilization of the placed chip, latency and
-the hold-buffer area. Open, in signoff/pending: the three faults of the
-sign-off command below, each with its stand-in.
+electrical limits, placement, routing, DRC, LVS, antennas (sign-off's
+check and the per-layer check), extraction, crossings, the power grid,
+utilization of the placed chip, latency and the hold-buffer area. Open, in
+signoff/pending: the three faults of the sign-off command below, each with
+its stand-in.
+
+This build is the first uninterrupted one of the current flow. The ninth
+clean build (commit fe172e7, runs/clean_build_9.rst) stopped in the
+routed repair on a kept tester delay chain; commit 5204511 fixed that,
+and its resumed run was cut off by a machine shutdown during the chip's
+sign-off. The tenth build's routed repair gave the same figures as the
+ninth's resumed run.
 
 Weaknesses that stay:
 
 - The worst setup path, egress fill entry to slice 2's word select, is the
-  same in every build and has little margin (+0.103 ns here, after
-  the routed repair; -0.912 ns on the first extraction).
+  same in every build: +0.220 ns here after the routed repair (+0.103 ns
+  in the eighth build), -0.364 ns on the first extraction. goral_qe's worst
+  path, its accounting occupancy counter to the control read data, keeps
+  +0.227 ns (+0.394 ns for goral_qe's worst in the eighth build), since
+  its input diodes are placed before the tree.
 - The flow and sign-off read the platform's cell Liberty revision 0.1.3.
   Timed flat with the kit's revision 0.1.4, this build's routed chip
-  misses setup on that path by 0.061 ns (+0.103 ns with 0.1.3) and keeps
-  +0.043 ns of hold at the fast corner (runs/liberty_0_1_4_probe.rst); no
-  flow run has repaired against 0.1.4.
+  misses setup by 0.054 ns on goral_qe's accounting path (+0.228 ns with
+  0.1.3) and keeps +0.035 ns on the chip's worst path and +0.044 ns of hold
+  at the fast corner (runs/liberty_0_1_4_probe.rst); no flow run has
+  repaired against 0.1.4.
 - The window counts the out_clk pad input in place of the out_clk divider's
   own clock pin, which the specification's clocking section taps early by
   its clock-to-output and pad wire; counted as a flop, the divider would
-  make this build's window 1.110 ns slow.
-- The routed repair's run-to-run figures differ: the sixth, seventh and
-  eighth builds had the same clock figures at the global route, but the
-  first extraction read -0.912, -0.975 and -0.912 ns, and round 2 +0.103,
-  +0.064 and +0.103 ns; the cause was not found.
+  make this build's window 1.014 ns slow.
+- The routed repair's run-to-run figures differ between some builds of the
+  same flow: the sixth, seventh and eighth builds had the same clock
+  figures at the global route, but the first extraction read -0.912,
+  -0.975 and -0.912 ns, and round 2 +0.103, +0.064 and +0.103 ns; the
+  cause was not found. The ninth (resumed) and tenth builds agree.
 - Area recovery after routing was tried and rejected on the third clean
   build: it saved 0.3% of the design area and broke the slew limit on about
   300 nets (runs/goral_chip_area_recovery.rst).
+- The per-layer antenna check's deck is the kit's, edited at run time in
+  three places; it has only been seen to fail on goral_qe's GDS without its
+  diodes (tests/cases/signoff), not on a chip GDS with a real miss.
 
 | Target | Limit | Slow corner | Fast corner | Source | State |
 |---|---|---|---|---|---|
 | goral_qe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; --release PASS, 29 passed | | sign-off | met |
 | goral_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open gatesim, power, ir (tool faults); --release FAIL, 28 passed, failed only those three | | sign-off | open on tool faults |
-| goral_qe setup and hold, func and scan | 0 ns | setup +0.394, hold +0.345 | setup +2.367, hold +0.098 | goral_qe sign-off | met |
-| goral_chip setup, func and scan | 0 ns | +0.103 (func), +17.507 (scan) | +4.527 (func), +18.809 (scan) | goral_chip sign-off | met |
-| goral_chip hold, func and scan | 0 ns | +0.190 | +0.080 (func and scan) | goral_chip sign-off | met |
-| Clock-pin slew, typical corner | 150 ps | 97 ps, none over | | goral_chip sign-off | met |
-| Flat timing, both levels, both modes | 0 ns | setup +0.103 (func), hold +0.190 | setup +4.527, hold +0.080 | own flat timing | met |
-| Clock insertion, from the clk_core pad | 3.5 ns | 3.296 | 1.485 | own clock report | met |
-| Clock window over all sink groups | 0.6 ns | 0.529 | 0.297 | own clock report | met |
-| Hold-buffer area | under 10% | 1.50% goral_chip, 0.61% goral_qe | | own hold-buffer script | met |
+| goral_qe setup and hold, func and scan | 0 ns | setup +0.227, hold +0.293 | setup +2.344, hold +0.122 | goral_qe sign-off | met |
+| goral_chip setup, func and scan | 0 ns | +0.220 (func), +17.480 (scan) | +4.528 (func), +18.802 (scan) | goral_chip sign-off | met |
+| goral_chip hold, func and scan | 0 ns | +0.157 | +0.081 (func and scan) | goral_chip sign-off | met |
+| Clock-pin slew, typical corner | 150 ps | 76 ps, none over | | goral_chip sign-off | met |
+| Flat timing, both levels, both modes | 0 ns | setup +0.220 (func), hold +0.157 | setup +4.529, hold +0.081 | own flat timing | met |
+| Clock insertion, from the clk_core pad | 3.5 ns | 3.199 | 1.480 | own clock report | met |
+| Clock window over all sink groups | 0.6 ns | 0.433 | 0.293 | own clock report | met |
+| Hold-buffer area | under 10% | 1.43% goral_chip, 0.61% goral_qe | | own hold-buffer script | met |
 | CBR latency | 24 cycles | 21 cycles | 21 cycles | own latency script; 20 in the RTL bench | met |
 | Ingress and egress rate | 3.70 cells/us | 3.7029 and 3.7029 | | bench figures | met in RTL |
-| Static IR drop, full load | 2.0% chip, 1.0% goral_qe | 0.770% VDD, 0.599% VSS (goral_chip); 0.506%, 0.083% (goral_qe) | | own power script (goral_qe sign-off: 0.073%) | met by the stand-in |
-| Power, full load | | 97.67 mW for the chip with goral_qe's 15.14 mW | | own power script | reported |
+| Static IR drop, full load | 2.0% chip, 1.0% goral_qe | 0.771% VDD, 0.600% VSS (goral_chip); 0.415%, 0.159% (goral_qe) | | own power script (goral_qe sign-off: 0.063%) | met by the stand-in |
+| Power, full load | | 97.70 mW for the chip with goral_qe's 15.37 mW | | own power script | reported |
 | Cells, both levels | about 30,000 | 17,081 goral_chip and 14,534 goral_qe after synthesis | | sign-off figures | met |
 | Utilization | 52% | 52.6% placed, 55.6% routed (reported) | | own utilization script | met |
 | DRC and LVS | no marker | 0 markers, LVS pass | | sign-off | met |
+| Antenna ratio with diodes counted per layer | no gate over the kit's rules | 0 gate shapes over a rule on the chip's GDS (eighth build: 22) | | own antenna_strict script | met |
+| Area by flow stage | every added cell classified | FAIL in the make: 41 SRAM input diodes unclassified; pass by hand with commit d27c024 on the same databases | | own area report | fixed, not yet run in a clean build |
 | Gate-level runs | every run passes | 24 of 24 on the synthesized and final netlists | | own gate-level runs; sign-off's check fails on its own race | met by the stand-in |
 | Scan | eight chains | 8 chains of 863, 862, 863, 863, 862, 863, 1,034 and 1,033 flops (7,243), shifted on both final databases | | own scan shift simulation | met |
 | Four-state reset run | no unknown control output | 19 of 19 | | own four-state run | met |
@@ -113,21 +137,21 @@ Faults of the sign-off command, each with its stand-in:
   netlists, a SAIF of the measured window, analyze_power_grid from the
   supply pads) stands in. These rows were tried again with sign-off 1.6d
   on the third clean build's databases, on the clock-region run's and in
-  the fifth to eighth clean builds, and failed as before.
+  the fifth to eighth and the tenth clean builds, and failed as before.
 - goral_qe's mutant check gates an SRAM's clock pin when it draws a mutant
   inside the SRAM wrapper, and its zero-delay run then takes the macro's
   clock edge after the registers that drive it. The three SRAM wrappers
   are therefore simulated as written ([[mutants.keep]]), so the draw leaves
   out their two enable gates (doc/verification.rst).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit bb80aa1, tagged v1.1 (`git tag v1.1 bb80aa1` makes
+Release 1.2 is commit 5204511, tagged v1.2 (`git tag v1.2 5204511` makes
 the tag again in a clone that lacks it). It contains the RTL frozen at
 c02f03a with the later change 0075cd2, both levels' flows and constraints,
 the sign-off configurations and the pending list, and these build
 products, made by make from a clean checkout of it (`make signoff`, then
-`make views`), in the eighth clean build:
+`make views`), in the tenth clean build:
 
 - goral_chip.gds with seal ring and fill, goral_qe's block GDS;
 - LEF abstracts of goral_qe and of the die with its pad openings;
@@ -144,8 +168,14 @@ databases: goral_qe SIGNOFF PASS, 29 passed; goral_chip SIGNOFF FAIL, 28
 passed, failed gatesim, power and ir, the three faults of the sign-off
 command above, which the release bars count as failures. goral_qe is
 signed off; goral_chip is not, for those three rows alone, and their
-stand-ins pass. The records are in runs/release_1_1.rst.
+stand-ins pass. The build's own area report failed on its naming of the
+new SRAM input diodes (fixed in d27c024, after the release). The records
+are in runs/release_1_2.rst.
 
+Release 1.1 (commit bb80aa1, tag v1.1, runs/release_1_1.rst) had the same
+verdicts, but its chip GDS has eleven input gates over the kit's antenna
+rule once diodes are counted per layer (runs/antenna_strict.rst); release
+1.2 replaces it.
 Release 1.0 (commit f444a14, tag v1.0) came before the closure of the
 clock, the scan-mode hold and the slew limits: its `--release` runs gave
 goral_qe SIGNOFF FAIL (mutants) and goral_chip SIGNOFF FAIL, 22 passed
@@ -172,9 +202,10 @@ check with its bad-input cases, goral_chip's synthesis, and `signoff run
 --early` on both levels. It took about 7 minutes on a clean clone of commit
 0fe0b08, with an empty HOME, beside one run of the flat timing script.
 
-Full build and sign-off, from a clean checkout (3 h 17 min on this machine
-at commit bb80aa1, with goral_qe's sign-off beside the chip flow, nine
-own checks beside goral_chip's sign-off and three after it; 5 h 32 min at
+Full build and sign-off, from a clean checkout (4 h 06 min on this machine
+at commit 5204511, with goral_qe's sign-off beside the chip flow, nine
+own checks beside goral_chip's sign-off and three after it; 3 h 17 min at
+commit bb80aa1 before the per-layer antenna check; 5 h 32 min at
 commit 029ea00 with
 every step in turn. Run one chip sign-off at a time, since it takes 18 GB):
 
