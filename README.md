@@ -199,8 +199,8 @@ on goral_chip and `--only lock,design` on goral_qe, the goral_qe flow through
 global placement with its gates (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies), the floorplan and scan
 check with its bad-input cases, goral_chip's synthesis, and `signoff run
---early` on both levels. It took about 7 minutes on a clean clone of commit
-0fe0b08, with an empty HOME, beside one run of the flat timing script.
+--early` on both levels. It took 8 minutes (480 s) on a clean clone of commit
+64f384f, with an empty HOME, with nothing else running.
 
 Full build and sign-off, from a clean checkout (4 h 06 min on this machine
 at commit 5204511, with goral_qe's sign-off beside the chip flow, nine
