@@ -144,3 +144,31 @@ and the machine was shut down during goral_chip's sign-off, before the
 check ran on the chip's GDS. The chip's result is the tenth clean build's
 (runs/clean_build_10.rst).
 
+
+Tenth clean build
+-----------------
+
+The tenth clean build (commit 5204511, runs/clean_build_10.rst) ran the
+check as its own step antenna_strict on the chip's GDS, four threads,
+1,682 s::
+
+   CHECK report: pass, .../antenna_strict/goral_chip/goral_chip.lyrdb, 31 rules
+   CHECK goral_chip: pass, 0 gate shapes over a rule (a gate's n and p halves count apart)
+   antenna_strict: PASS, 4 checks passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip GDS
+     - Gate shapes over a rule
+     - Worst cumulative ratio
+   * - Eighth clean build (bb80aa1), probe by hand
+     - 22 (11 gates)
+     - 510.6
+   * - Tenth clean build (5204511), own check in the make
+     - 0
+     - under 200 on every layer
+
+The flow placed 204 diodes at goral_qe's boundary (GRT's own, after the
+route) and 41 beside far-driven line-slice SRAM inputs; sign-off's own
+antenna check and DRC passed as before.
