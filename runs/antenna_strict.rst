@@ -169,6 +169,6 @@ check as its own step antenna_strict on the chip's GDS, four threads,
      - 0
      - under 200 on every layer
 
-The flow placed 204 diodes at goral_qe's boundary (GRT's own, after the
-route) and 41 beside far-driven line-slice SRAM inputs; sign-off's own
+The chip flow's log reads 204 diodes at goral_qe's boundary and 41 beside
+far-driven line-slice SRAM inputs; sign-off's own
 antenna check and DRC passed as before.
