@@ -150,7 +150,7 @@ run yet.
 
 This run: fast-corner setup WNS 5.165 ns, hold WNS -0.428 ns (slow) and
 -0.273 ns (fast), hold TNS -117.5 and -60.9 ns. The placed setup WNS of
--0.464 ns is within the -0.48 ns milestone, by 16 ps.
+-0.464 ns is within -0.48 ns (5% of the 9.645 ns period) by 16 ps.
 
 Every failing path runs from the egress select registers to the read word
 muxes of the line slices:
