@@ -169,7 +169,7 @@ receivers. Each side of the ring has one pad each of IOVDD, VDD, VSS and
 IOVSS at positions 11 to 14. Bond all 16 and decouple each pair at its
 leads.
 
-The figures below come from the tenth clean build (runs/clean_build_10.rst),
+The figures below come from the eleventh clean build (runs/clean_build_11.rst),
 with the activity of the testbench's sustained workload on the final
 netlists, at the slow corner. The typical and fast corners and the IOVDD
 supply were not analyzed.
@@ -181,7 +181,7 @@ supply were not analyzed.
      - goral_chip (with goral_qe)
      - goral_qe
    * - VDD power, workload
-     - 97.70 mW
+     - 97.69 mW
      - 15.37 mW
    * - Static drop on VDD, of 1.08 V
      - 0.771% (limit 2.0%)
@@ -394,10 +394,10 @@ Clock report
 
 The clock per sink group, at the slow and fast corners, is in the clock
 report page (clock_report.rst), which ``scripts/signoff/clock_report.py``
-generated from the tenth clean build (runs/clean_build_10.rst, ``make
-signoff`` on a clean checkout of commit 5204511). The insertion limit is
-3.5 ns and the window limit 0.6 ns. Both are met: insertion 3.199 ns
-slow and 1.480 ns fast, window 0.433 ns slow and 0.293 ns
+generated from the eleventh clean build (runs/clean_build_11.rst, ``make
+signoff`` on a clean checkout of commit a5d8f0c). The insertion limit is
+3.5 ns and the window limit 0.6 ns. Both are met: insertion 3.158 ns
+slow and 1.454 ns fast, window 0.468 ns slow and 0.267 ns
 fast. The out_clk divider is tapped early and counts for insertion only;
 the out_clk pad input stands in the window for it.
 
@@ -405,9 +405,8 @@ Open items
 ----------
 
 These items of the sign-off pending list stand for both levels of the
-tenth clean build (runs/clean_build_10.rst, commit 5204511), whose every
-other check passed at both levels, but for the project's area report,
-which failed on its own naming of 41 new diodes (fixed after the build).
+eleventh clean build (runs/clean_build_11.rst, commit a5d8f0c), whose every
+other check passed at both levels, the project's own checks included.
 Where sign-off cannot judge an item, the figure is the one that stands in
 for it.
 
@@ -424,5 +423,5 @@ for it.
      - None.
    * - Power and IR drop
      - Sign-off's power and IR checks take their activity from that run and
-       fail with it. The project's full-load script stands in: 97.70 mW at the slow corner for the chip with goral_qe's 15.37 mW, static drop 0.771% on VDD and 0.600% on VSS (goral_chip) and 0.415% and 0.159% (goral_qe) of 1.08 V, on the tenth clean build.
+       fail with it. The project's full-load script stands in: 97.69 mW at the slow corner for the chip with goral_qe's 15.37 mW, static drop 0.771% on VDD and 0.600% on VSS (goral_chip) and 0.415% and 0.159% (goral_qe) of 1.08 V, on the eleventh clean build.
      - Use these figures for the supply design.

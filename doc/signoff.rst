@@ -868,13 +868,11 @@ failing on bad inputs.
 Results
 -------
 
-The checks last ran in the tenth clean build (runs/clean_build_10.rst,
-``make signoff`` on a clean checkout of commit 5204511), and the table is
-its. Every check but the area report passed inside the make; flat timing,
-the clock report and the latency check ran after goral_chip's sign-off,
-whose report and extraction they read. The area report failed on 41 cells
-that no rule of its named (the diodes beside the line-slice SRAM inputs);
-with commit d27c024's rule it passes on the same databases, run by hand.
+The checks last ran in the eleventh clean build (runs/clean_build_11.rst,
+``make signoff`` on a clean checkout of commit a5d8f0c), and the table is
+its. Every check passed inside the make; flat timing, the clock report and
+the latency check ran after goral_chip's sign-off, whose report and
+extraction they read.
 
 .. list-table::
    :header-rows: 1
@@ -884,13 +882,13 @@ with commit d27c024's rule it passes on the same databases, run by hand.
      - Figures
    * - flat timing
      - pass
-     - func setup +0.220 ns slow, +4.529 ns fast;
-       hold +0.157 ns slow, +0.081 ns fast; scan setup
-       +17.480 ns slow, scan hold +0.081 ns fast
+     - func setup +0.228 ns slow, +4.529 ns fast;
+       hold +0.154 ns slow, +0.080 ns fast; scan setup
+       +17.479 ns slow, scan hold +0.080 ns fast
    * - clock report
      - pass
-     - insertion 3.199 ns slow, 1.480 ns fast; window
-       0.433 ns slow, 0.293 ns fast
+     - insertion 3.158 ns slow, 1.454 ns fast; window
+       0.468 ns slow, 0.267 ns fast
    * - latency
      - pass
      - 21 cycles at both corners (limit 24)
@@ -899,7 +897,7 @@ with commit d27c024's rule it passes on the same databases, run by hand.
      - 52.6% placed, 55.6% routed (reported)
    * - hold buffers
      - pass
-     - 1.43% goral_chip, 0.61% goral_qe
+     - 1.44% goral_chip, 0.61% goral_qe
    * - four-state
      - pass
      - 19 of 19
@@ -911,11 +909,12 @@ with commit d27c024's rule it passes on the same databases, run by hand.
      - 8 chains, 7,243 flops
    * - power
      - pass
-     - 97.70 mW, VDD 0.771%, VSS 0.600% (chip); 15.37 mW, VDD 0.415%,
+     - 97.69 mW, VDD 0.771%, VSS 0.600% (chip); 15.37 mW, VDD 0.415%,
        VSS 0.159% (goral_qe)
    * - area report
-     - FAIL in the make; pass by hand with commit d27c024
-     - cells and area by class at every stage
+     - pass
+     - cells and area by class at every stage; the routed chip at 55.58%
+       against the floorplan's 52.26%
    * - antenna_strict
      - pass
      - 0 gate shapes over a rule on the chip's GDS

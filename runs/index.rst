@@ -619,3 +619,13 @@ of each run is beside this table.
      - 0
      - 0 markers, LVS pass
      - 616,114
+   * - clean_build_11
+     - a5d8f0c (make signoff on a clean checkout, 4 h 05 min)
+     - both
+     - goral_qe SIGNOFF PASS (28); goral_chip SIGNOFF OPEN (27 passed, open gatesim, power, ir on the command's faults); all twelve own checks pass; goral_qe equal byte for byte to the tenth build, goral_chip differs from detailed routing on
+     - +0.245 (goral_chip), +0.227 (goral_qe)
+     - 0.000
+     - +0.080 fast
+     - 0
+     - 0 markers, LVS pass
+     - 616,181

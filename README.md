@@ -10,10 +10,10 @@ admits or discards each cell against its pools, and schedules the egress.
 The core clock is 103.68 MHz, and each bus carries 3.70 million cells per
 second.
 
-![Routed goral_chip of the tenth clean build](runs/clean_build_10.png)
+![Routed goral_chip of the eleventh clean build](runs/clean_build_11.png)
 
-The picture shows goral_chip as routed in the tenth clean build
-(runs/clean_build_10.rst): the seven line-slice SRAMs in three rows,
+The picture shows goral_chip as routed in the eleventh clean build
+(runs/clean_build_11.rst): the seven line-slice SRAMs in three rows,
 goral_qe in the north-east, and the 96 pads.
 
 ## Status
@@ -21,34 +21,30 @@ goral_qe in the north-east, and the 96 pads.
 The design is not signed off: goral_chip's sign-off leaves three checks
 open on faults of the sign-off command itself, each with a stand-in that
 passes. Every other item of the specification is closed. The figures
-below come from the tenth clean build, `make signoff` on a clean
-checkout of commit 5204511 (runs/clean_build_10.rst, 4 h 06 min), unless a
+below come from the eleventh clean build, `make signoff` on a clean
+checkout of commit a5d8f0c (runs/clean_build_11.rst, 4 h 05 min), unless a
 row names another run:
 
-- goral_qe: SIGNOFF PASS, 28 checks passed, as in the third to ninth
-  clean builds; with `--release` on the same build, SIGNOFF PASS, 29
-  passed.
+- goral_qe: SIGNOFF PASS, 28 checks passed, as in the third to tenth
+  clean builds; with `--release` on the tenth build, whose goral_qe is
+  equal byte for byte to this one, SIGNOFF PASS, 29 passed.
 - goral_chip: SIGNOFF OPEN, 27 checks passed; open gatesim, power and ir on
   faults of the command, each with its stand-in below. Setup and hold in
   both modes at every corner, clock-pin slew (76 ps at the typical corner),
   the electrical limits, the power grid, DRC (0 markers), LVS and levels
-  pass. With `--release` on the same build, SIGNOFF FAIL, 28 passed,
-  failed only those three rows, which the release bars count as failures.
-- The project's own checks: eleven of the twelve passed inside the make,
-  among them the new per-layer antenna check on the chip's GDS (0 gates
-  over a rule, where the eighth build's GDS had eleven). The area report
-  failed on its own naming: 41 diodes beside the line-slice SRAM inputs,
-  new in this build's flow, matched none of its classes. Commit d27c024
-  adds the name, and the report passes on the same databases, run by hand;
-  no clean build has yet run the fixed script.
+  pass. `--release` was not run on this build; on the tenth build it gave
+  SIGNOFF FAIL, 28 passed, failed only those three rows, which the release
+  bars count as failures.
+- The project's own checks: all twelve passed inside the make, the area
+  report (fixed in d27c024 after the tenth build) and the per-layer
+  antenna check on the chip's GDS (0 gates over a rule) among them.
 
 The make's summary therefore reads NOT SIGNED OFF and the make exits with
-an error: it counts only SIGNOFF PASS, and goral_chip's verdict is OPEN,
-and the area step failed. The three open rows wait on the command (see the
-faults below): the gate-level fault goes away only when the line slices'
-clock gates are rewritten as register enables, which would remove the
-entry clock gates of the specification's line slices section, so the
-design keeps them.
+an error: it counts only SIGNOFF PASS, and goral_chip's verdict is OPEN.
+The three open rows wait on the command (see the faults below): the
+gate-level fault goes away only when the line slices' clock gates are
+rewritten as register enables, which would remove the entry clock gates
+of the specification's line slices section, so the design keeps them.
 
 Closed on the clean build: setup and hold in both modes at every corner,
 clock insertion and window at both corners, clock-pin slew, the
@@ -58,23 +54,23 @@ utilization of the placed chip, latency and the hold-buffer area. Open, in
 signoff/pending: the three faults of the sign-off command below, each with
 its stand-in.
 
-This build is the first uninterrupted one of the current flow. The ninth
-clean build (commit fe172e7, runs/clean_build_9.rst) stopped in the
-routed repair on a kept tester delay chain; commit 5204511 fixed that,
-and its resumed run was cut off by a machine shutdown during the chip's
-sign-off. The tenth build's routed repair gave the same figures as the
-ninth's resumed run.
+The eleventh build ran the tenth build's design files, so it also shows
+how far the flow repeats itself: goral_qe came out equal byte for byte,
+goral_chip's placement and global route equal in their DEF, and goral_chip
+differs from detailed routing on (runs/clean_build_11.rst, Repeatability).
 
 Weaknesses that stay:
 
-- The worst setup path, egress fill entry to slice 2's word select, is the
-  same in every build: +0.220 ns here after the routed repair (+0.103 ns
-  in the eighth build), -0.364 ns on the first extraction. goral_qe's worst
-  path, its accounting occupancy counter to the control read data, keeps
-  +0.227 ns (+0.394 ns for goral_qe's worst in the eighth build), since
-  its input diodes are placed before the tree.
+- goral_chip's setup margin after the routed repair is small and moves
+  between builds: +0.245 ns here (slice 3's SRAM read data to its egress
+  line register), +0.220 ns in the tenth build (egress fill entry to slice
+  2's word select, the worst path of the earlier builds), -0.369 ns on the
+  first extraction. goral_qe's worst path, its accounting occupancy
+  counter to the control read data, keeps +0.227 ns (+0.394 ns for
+  goral_qe's worst in the eighth build), since its input diodes are placed
+  before the tree.
 - The flow and sign-off read the platform's cell Liberty revision 0.1.3.
-  Timed flat with the kit's revision 0.1.4, this build's routed chip
+  Timed flat with the kit's revision 0.1.4, the tenth build's routed chip
   misses setup by 0.054 ns on goral_qe's accounting path (+0.228 ns with
   0.1.3) and keeps +0.035 ns on the chip's worst path and +0.044 ns of hold
   at the fast corner (runs/liberty_0_1_4_probe.rst); no flow run has
@@ -82,12 +78,16 @@ Weaknesses that stay:
 - The window counts the out_clk pad input in place of the out_clk divider's
   own clock pin, which the specification's clocking section taps early by
   its clock-to-output and pad wire; counted as a flop, the divider would
-  make this build's window 1.014 ns slow.
-- The routed repair's run-to-run figures differ between some builds of the
+  make this build's window 1.049 ns slow (1.014 ns in the tenth build).
+- The routed repair's run-to-run figures differ between builds of the
   same flow: the sixth, seventh and eighth builds had the same clock
   figures at the global route, but the first extraction read -0.912,
-  -0.975 and -0.912 ns, and round 2 +0.103, +0.064 and +0.103 ns; the
-  cause was not found. The ninth (resumed) and tenth builds agree.
+  -0.975 and -0.912 ns, and round 2 +0.103, +0.064 and +0.103 ns. The
+  tenth and eleventh builds, of the same design files, show where it
+  enters: the DEF and route guides before detailed routing are equal, but
+  the router's first pass differs (8 threads), and the first extraction
+  read -0.364 and -0.369 ns, round 2 +0.220 and +0.245 ns. Why the router
+  differs was not traced.
 - Area recovery after routing was tried and rejected on the third clean
   build: it saved 0.3% of the design area and broke the slew limit on about
   300 nets (runs/goral_chip_area_recovery.rst).
@@ -97,25 +97,25 @@ Weaknesses that stay:
 
 | Target | Limit | Slow corner | Fast corner | Source | State |
 |---|---|---|---|---|---|
-| goral_qe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; --release PASS, 29 passed | | sign-off | met |
-| goral_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open gatesim, power, ir (tool faults); --release FAIL, 28 passed, failed only those three | | sign-off | open on tool faults |
+| goral_qe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; --release PASS, 29 passed (tenth build, equal goral_qe) | | sign-off | met |
+| goral_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open gatesim, power, ir (tool faults); --release on the tenth build FAIL, 28 passed, failed only those three | | sign-off | open on tool faults |
 | goral_qe setup and hold, func and scan | 0 ns | setup +0.227, hold +0.293 | setup +2.344, hold +0.122 | goral_qe sign-off | met |
-| goral_chip setup, func and scan | 0 ns | +0.220 (func), +17.480 (scan) | +4.528 (func), +18.802 (scan) | goral_chip sign-off | met |
-| goral_chip hold, func and scan | 0 ns | +0.157 | +0.081 (func and scan) | goral_chip sign-off | met |
+| goral_chip setup, func and scan | 0 ns | +0.245 (func), +17.479 (scan) | +4.528 (func), +18.801 (scan) | goral_chip sign-off | met |
+| goral_chip hold, func and scan | 0 ns | +0.154 | +0.080 (func and scan) | goral_chip sign-off | met |
 | Clock-pin slew, typical corner | 150 ps | 76 ps, none over | | goral_chip sign-off | met |
-| Flat timing, both levels, both modes | 0 ns | setup +0.220 (func), hold +0.157 | setup +4.529, hold +0.081 | own flat timing | met |
-| Clock insertion, from the clk_core pad | 3.5 ns | 3.199 | 1.480 | own clock report | met |
-| Clock window over all sink groups | 0.6 ns | 0.433 | 0.293 | own clock report | met |
-| Hold-buffer area | under 10% | 1.43% goral_chip, 0.61% goral_qe | | own hold-buffer script | met |
+| Flat timing, both levels, both modes | 0 ns | setup +0.228 (func), hold +0.154 | setup +4.529, hold +0.080 | own flat timing | met |
+| Clock insertion, from the clk_core pad | 3.5 ns | 3.158 | 1.454 | own clock report | met |
+| Clock window over all sink groups | 0.6 ns | 0.468 | 0.267 | own clock report | met |
+| Hold-buffer area | under 10% | 1.44% goral_chip, 0.61% goral_qe | | own hold-buffer script | met |
 | CBR latency | 24 cycles | 21 cycles | 21 cycles | own latency script; 20 in the RTL bench | met |
 | Ingress and egress rate | 3.70 cells/us | 3.7029 and 3.7029 | | bench figures | met in RTL |
 | Static IR drop, full load | 2.0% chip, 1.0% goral_qe | 0.771% VDD, 0.600% VSS (goral_chip); 0.415%, 0.159% (goral_qe) | | own power script (goral_qe sign-off: 0.063%) | met by the stand-in |
-| Power, full load | | 97.70 mW for the chip with goral_qe's 15.37 mW | | own power script | reported |
+| Power, full load | | 97.69 mW for the chip with goral_qe's 15.37 mW | | own power script | reported |
 | Cells, both levels | about 30,000 | 17,081 goral_chip and 14,534 goral_qe after synthesis | | sign-off figures | met |
 | Utilization | 52% | 52.6% placed, 55.6% routed (reported) | | own utilization script | met |
 | DRC and LVS | no marker | 0 markers, LVS pass | | sign-off | met |
 | Antenna ratio with diodes counted per layer | no gate over the kit's rules | 0 gate shapes over a rule on the chip's GDS (eighth build: 22) | | own antenna_strict script | met |
-| Area by flow stage | every added cell classified | FAIL in the make: 41 SRAM input diodes unclassified; pass by hand with commit d27c024 on the same databases | | own area report | fixed, not yet run in a clean build |
+| Area by flow stage | every added cell classified | pass; routed chip 55.58% against the floorplan's 52.26% | | own area report | met |
 | Gate-level runs | every run passes | 24 of 24 on the synthesized and final netlists | | own gate-level runs; sign-off's check fails on its own race | met by the stand-in |
 | Scan | eight chains | 8 chains of 863, 862, 863, 863, 862, 863, 1,034 and 1,033 flops (7,243), shifted on both final databases | | own scan shift simulation | met |
 | Four-state reset run | no unknown control output | 19 of 19 | | own four-state run | met |
@@ -137,7 +137,8 @@ Faults of the sign-off command, each with its stand-in:
   netlists, a SAIF of the measured window, analyze_power_grid from the
   supply pads) stands in. These rows were tried again with sign-off 1.6d
   on the third clean build's databases, on the clock-region run's and in
-  the fifth to eighth and the tenth clean builds, and failed as before.
+  the fifth to eighth, the tenth and the eleventh clean builds, and failed
+  as before.
 - goral_qe's mutant check gates an SRAM's clock pin when it draws a mutant
   inside the SRAM wrapper, and its zero-delay run then takes the macro's
   clock edge after the registers that drive it. The three SRAM wrappers
@@ -202,9 +203,10 @@ check with its bad-input cases, goral_chip's synthesis, and `signoff run
 --early` on both levels. It took 8 minutes (480 s) on a clean clone of commit
 64f384f, with an empty HOME, with nothing else running.
 
-Full build and sign-off, from a clean checkout (4 h 06 min on this machine
-at commit 5204511, with goral_qe's sign-off beside the chip flow, nine
-own checks beside goral_chip's sign-off and three after it; 3 h 17 min at
+Full build and sign-off, from a clean checkout (4 h 05 min on this machine
+at commit a5d8f0c and 4 h 06 min at commit 5204511, with goral_qe's
+sign-off beside the chip flow, nine own checks beside goral_chip's sign-off
+and three after it; 3 h 17 min at
 commit bb80aa1 before the per-layer antenna check; 5 h 32 min at
 commit 029ea00 with
 every step in turn. Run one chip sign-off at a time, since it takes 18 GB):
