@@ -96,12 +96,16 @@ fewer connected pins through the abstract than in the netlist. The eight
 sessions take about 2 minutes, and the table is written to
 build/views_dev/compare/summary.txt.
 
-In the tenth clean build (runs/clean_build_10.rst, commit 5204511, ``make
-views`` then ``make views-compare`` on its databases, both sessions on the
-platform's cell Liberty), the whole chip's worst setup and hold slack were
-the same in both sessions in every mode and corner. At the boundary the
-model differed from the netlist by the amounts below (model minus
-netlist, so a positive figure is optimistic).
+In the eleventh clean build (runs/clean_build_11.rst, commit a5d8f0c,
+``make views`` then ``make views-compare`` on its databases, both sessions
+on the platform's cell Liberty), the whole chip's worst setup and hold
+slack were the same in both sessions in every mode and corner but one:
+func setup at the slow corner read +0.245 ns with the model and +0.228 ns
+with the netlists. The netlist session also times the paths inside
+goral_qe, and its worst is goral_qe's own accounting path, which goral_qe's
+sign-off reads at +0.227 ns; the model holds no internal path. At the
+boundary the model differed from the netlist by the amounts below (model
+minus netlist, so a positive figure is optimistic).
 
 .. list-table:: Boundary slack, model minus netlist (ns)
    :header-rows: 1
@@ -112,33 +116,34 @@ netlist, so a positive figure is optimistic).
      - Out of goral_qe, setup
      - Out of goral_qe, hold
    * - func, slow
-     - +0.212
-     - +0.083
-     - -0.175
-     - +0.106
+     - +0.210
+     - +0.089
+     - -0.172
+     - +0.104
    * - scan, slow
-     - +0.212
-     - +0.083
-     - -0.126
-     - +0.106
+     - +0.210
+     - +0.089
+     - -0.124
+     - +0.104
    * - func, fast
-     - +0.094
-     - +0.049
-     - -0.067
+     - +0.093
+     - +0.051
+     - -0.066
      - +0.040
    * - scan, fast
      - +0.094
-     - +0.049
+     - +0.051
      - -0.048
      - +0.040
 
-In the netlist session the worst boundary slacks were 5.134 ns setup into
-goral_qe (func, slow) and 0.176 ns hold out of it (func and scan, fast). The
-model is up to 0.106 ns optimistic on hold out of goral_qe, so judge hold
+In the netlist session the worst boundary slacks were 5.136 ns setup into
+goral_qe (func, slow) and 0.178 ns hold out of it (func and scan, fast). The
+model is up to 0.104 ns optimistic on hold out of goral_qe, so judge hold
 at the boundary on the netlists. The cause of the difference was not
-analysed. The eighth clean build (runs/clean_build_8.rst) had given
-differences of the same sign and size (up to +0.182 ns into goral_qe on
-setup and +0.101 ns out of it on hold).
+analysed. The tenth and eighth clean builds (runs/clean_build_10.rst,
+runs/clean_build_8.rst) had given differences of the same sign and size
+(up to +0.212 and +0.182 ns into goral_qe on setup, and +0.106 and
++0.101 ns out of it on hold).
 
 Pads and board timing
 ---------------------

@@ -73,6 +73,10 @@ among them. The make's summary reads ``Goral-QM: NOT SIGNED OFF`` and
 the make exits with an error for one reason: goral_chip's sign-off is
 OPEN on the three faults of the command in signoff/pending.
 
+After the make, ``make views`` and ``make views-compare`` ran on the
+build's databases (08:10 to 08:14); the model against the netlists is in
+doc/integration.rst.
+
 Sign-off
 --------
 
