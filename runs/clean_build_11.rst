@@ -183,11 +183,39 @@ build.
      - +0.122 ns (clean)
 
 The run-to-run difference of the routed repair, listed as unexplained
-since the sixth to eighth builds, therefore enters at detailed routing of
-goral_chip, on inputs whose DEF and route guides are the same. Why the
-router differs at 8 threads was not traced: the byte difference of the
-tree and global-route databases, outside what their DEF holds, was not
-examined, and the router was not run twice on one database.
+since the sixth to eighth builds, therefore enters before detailed
+routing, though the DEF and route guides are the same. Runs after the
+build found where:
+
+- The detailed router repeats itself. ``make do-5_2_route`` (8 threads,
+  1,132 s) on a copy of this build's own global-route database gave the
+  same wire length in every pass, the same 9 diodes and 208,408 vias, and
+  a 5_2_route.odb equal byte for byte to the build's.
+- The tree stage's databases hold the same instances at the same places
+  and with the same names, and the same nets, pins and guides, but not in
+  the same order. Dumped by scripts/repeat/db_dump.py (instances with
+  master, place and status; nets with type, rule, pins and guides), the
+  tenth and eleventh builds' 4_1_cts.odb differ only in the order of
+  lists: 44 places of the instance list, all tree buffers (the
+  clock_fanout splits, the pocket region drivers and some clkbuf cells),
+  and 32 of the net list. Sorted, the dumps are equal, and each net's
+  pins stand in the same order. The two stages' logs are equal but for
+  times and paths.
+- ``make do-4_1_cts`` run four times on a copy of this build's placed
+  database, at 4 threads: two runs under ``setarch -R`` (address space
+  randomization off) wrote 4_1_cts.odb files equal byte for byte; two runs
+  without it wrote files that differ from each other, again only in the
+  order of the lists (6 places of the instance list and 6 of the net
+  list).
+
+So the order in which the tree stage files its buffers follows the
+process's memory addresses, which change from run to run, and the router,
+which follows the database's order, then routes the same design
+differently. The flow has not been changed: running the chip's tree stage
+under ``setarch -R`` would fix its order, but no build has run so, and
+whether the order then also repeats between checkouts in different
+folders was not tested. The variation moved goral_chip's sign-off setup
+margin by 0.025 ns between the tenth and eleventh builds.
 
 Own checks
 ----------

@@ -56,8 +56,9 @@ its stand-in.
 
 The eleventh build ran the tenth build's design files, so it also shows
 how far the flow repeats itself: goral_qe came out equal byte for byte,
-goral_chip's placement and global route equal in their DEF, and goral_chip
-differs from detailed routing on (runs/clean_build_11.rst, Repeatability).
+and goral_chip's placement and global route equal in their DEF, but
+goral_chip's routed figures differ, from the order in which its tree
+stage files the buffers (runs/clean_build_11.rst, Repeatability).
 
 Weaknesses that stay:
 
@@ -82,12 +83,15 @@ Weaknesses that stay:
 - The routed repair's run-to-run figures differ between builds of the
   same flow: the sixth, seventh and eighth builds had the same clock
   figures at the global route, but the first extraction read -0.912,
-  -0.975 and -0.912 ns, and round 2 +0.103, +0.064 and +0.103 ns. The
-  tenth and eleventh builds, of the same design files, show where it
-  enters: the DEF and route guides before detailed routing are equal, but
-  the router's first pass differs (8 threads), and the first extraction
-  read -0.364 and -0.369 ns, round 2 +0.220 and +0.245 ns. Why the router
-  differs was not traced.
+  -0.975 and -0.912 ns, and round 2 +0.103, +0.064 and +0.103 ns; the
+  tenth and eleventh builds, of the same design files, read -0.364 and
+  -0.369 ns, then +0.220 and +0.245 ns. The cause was found on the
+  eleventh build (runs/clean_build_11.rst, Repeatability): the tree stage
+  files the same buffers in an order that follows the process's memory
+  addresses (two runs with address randomization off wrote equal
+  databases, two without it did not), and the detailed router, which
+  repeats itself on one database, follows that order. The flow is not yet
+  changed to run the tree stage with randomization off.
 - Area recovery after routing was tried and rejected on the third clean
   build: it saved 0.3% of the design area and broke the slew limit on about
   300 nets (runs/goral_chip_area_recovery.rst).
