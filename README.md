@@ -269,7 +269,7 @@ chip to 55.4% in the repair pass (55.3% in the close-out pass).
 | tests/unit | unit tests of goral_qe, the control ring and the chip datapath |
 | constraints | SDC of both levels in the func and scan modes |
 | flow | the Tcl flow library and the per-level setup, floorplan, power grid, clock and ECO scripts |
-| scripts | the project's own checks (signoff/), the scan shift simulation, the hand-off views and pad list (views/), full-load power (power/), area by stage (area/) and the wire-model fit (wire_model/) |
+| scripts | the project's own checks (signoff/), the scan shift simulation, the hand-off views and pad list (views/), full-load power (power/), area by stage (area/), the wire-model fit (wire_model/) and the database order dump of the repeatability record (repeat/) |
 | signoff | sign-off configurations, the locked limits and the pending list |
 | doc | the specification (plan.rst and the files it includes), the interface, the design review, the model, the test plan, the sign-off guide, the pad list and the integration notes |
 | runs | the table of runs and a record of each run that decided something |
