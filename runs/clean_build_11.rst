@@ -201,21 +201,28 @@ build found where:
   and 32 of the net list. Sorted, the dumps are equal, and each net's
   pins stand in the same order. The two stages' logs are equal but for
   times and paths.
-- ``make do-4_1_cts`` run four times on a copy of this build's placed
+- ``make do-4_1_cts`` ran four times on a copy of this build's placed
   database, at 4 threads: two runs under ``setarch -R`` (address space
   randomization off) wrote 4_1_cts.odb files equal byte for byte; two runs
   without it wrote files that differ from each other, again only in the
   order of the lists (6 places of the instance list and 6 of the net
   list).
 
+- A fifth run under ``setarch -R``, from a checkout of the same commit in
+  a folder with a longer name, wrote yet another order (55 places of the
+  instance list and 43 of the net list against the first two runs), with
+  the same sorted contents.
+
 So the order in which the tree stage files its buffers follows the
-process's memory addresses, which change from run to run, and the router,
+process's memory layout, which changes with address randomization and
+with the run's environment (here the checkout's folder), and the router,
 which follows the database's order, then routes the same design
-differently. The flow has not been changed: running the chip's tree stage
-under ``setarch -R`` would fix its order, but no build has run so, and
-whether the order then also repeats between checkouts in different
-folders was not tested. The variation moved goral_chip's sign-off setup
-margin by 0.025 ns between the tenth and eleventh builds.
+differently. Turning randomization off would repeat a build only in the
+same folder and environment, so the flow has not been changed; no
+ordering step of the flow's own was tried. The variation moved
+goral_chip's sign-off setup margin by 0.025 ns between the tenth and
+eleventh builds, and by up to 0.063 ns at the first extraction of the
+sixth to eighth.
 
 Own checks
 ----------

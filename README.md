@@ -88,10 +88,11 @@ Weaknesses that stay:
   -0.369 ns, then +0.220 and +0.245 ns. The cause was found on the
   eleventh build (runs/clean_build_11.rst, Repeatability): the tree stage
   files the same buffers in an order that follows the process's memory
-  addresses (two runs with address randomization off wrote equal
-  databases, two without it did not), and the detailed router, which
-  repeats itself on one database, follows that order. The flow is not yet
-  changed to run the tree stage with randomization off.
+  layout (two runs with address randomization off wrote equal databases;
+  two without it, and one with it off from another folder, did not), and
+  the detailed router, which repeats itself on one database, follows that
+  order. The flow is unchanged: turning randomization off would repeat a
+  build only in the same folder and environment.
 - Area recovery after routing was tried and rejected on the third clean
   build: it saved 0.3% of the design area and broke the slew limit on about
   300 nets (runs/goral_chip_area_recovery.rst).
