@@ -629,3 +629,13 @@ of each run is beside this table.
      - 0
      - 0 markers, LVS pass
      - 616,181
+   * - clean_build_11, repeatability
+     - a5d8f0c, copies of the eleventh clean build's databases
+     - goral_chip
+     - detailed route again on the build's global-route database (byte-equal result); the tree stage five times (order of instances and nets follows the memory layout; equal only with address randomization off in one folder)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
