@@ -205,8 +205,8 @@ on goral_chip and `--only lock,design` on goral_qe, the goral_qe flow through
 global placement with its gates (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies), the floorplan and scan
 check with its bad-input cases, goral_chip's synthesis, and `signoff run
---early` on both levels. It took 8 minutes (457 s) on a clean clone of commit
-bf9d92b, with an empty HOME, with nothing else running.
+--early` on both levels. It took 8 minutes (478 s) on a clean clone of commit
+e7f7a62, with an empty HOME, with nothing else running.
 
 Full build and sign-off, from a clean checkout (4 h 05 min on this machine
 at commit a5d8f0c and 4 h 06 min at commit 5204511, with goral_qe's
