@@ -639,3 +639,13 @@ of each run is beside this table.
      - -
      - -
      - -
+   * - release_1_3
+     - a5d8f0c (tag v1.3), the eleventh clean build's databases
+     - both
+     - signoff run --release: goral_qe SIGNOFF PASS, 29 passed; goral_chip SIGNOFF FAIL, 28 passed, failed only gatesim, power, ir (the command's faults); make views and views-compare
+     - +0.245
+     - 0.000
+     - +0.080 fast
+     - 0
+     - 0 markers, LVS pass
+     - 616,181

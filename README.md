@@ -26,15 +26,15 @@ checkout of commit a5d8f0c (runs/clean_build_11.rst, 4 h 05 min), unless a
 row names another run:
 
 - goral_qe: SIGNOFF PASS, 28 checks passed, as in the third to tenth
-  clean builds; with `--release` on the tenth build, whose goral_qe is
-  equal byte for byte to this one, SIGNOFF PASS, 29 passed.
+  clean builds; with `--release` on this build (release 1.3,
+  runs/release_1_3.rst), SIGNOFF PASS, 29 passed.
 - goral_chip: SIGNOFF OPEN, 27 checks passed; open gatesim, power and ir on
   faults of the command, each with its stand-in below. Setup and hold in
   both modes at every corner, clock-pin slew (76 ps at the typical corner),
   the electrical limits, the power grid, DRC (0 markers), LVS and levels
-  pass. `--release` was not run on this build; on the tenth build it gave
-  SIGNOFF FAIL, 28 passed, failed only those three rows, which the release
-  bars count as failures.
+  pass. `--release` on this build (release 1.3) gave SIGNOFF FAIL, 28
+  passed, failed only those three rows, which the release bars count as
+  failures.
 - The project's own checks: all twelve passed inside the make, the area
   report (fixed in d27c024 after the tenth build) and the per-layer
   antenna check on the chip's GDS (0 gates over a rule) among them.
@@ -102,8 +102,8 @@ Weaknesses that stay:
 
 | Target | Limit | Slow corner | Fast corner | Source | State |
 |---|---|---|---|---|---|
-| goral_qe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; --release PASS, 29 passed (tenth build, equal goral_qe) | | sign-off | met |
-| goral_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open gatesim, power, ir (tool faults); --release on the tenth build FAIL, 28 passed, failed only those three | | sign-off | open on tool faults |
+| goral_qe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; --release PASS, 29 passed (release 1.3) | | sign-off | met |
+| goral_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open gatesim, power, ir (tool faults); --release FAIL, 28 passed, failed only those three (release 1.3) | | sign-off | open on tool faults |
 | goral_qe setup and hold, func and scan | 0 ns | setup +0.227, hold +0.293 | setup +2.344, hold +0.122 | goral_qe sign-off | met |
 | goral_chip setup, func and scan | 0 ns | +0.245 (func), +17.479 (scan) | +4.528 (func), +18.801 (scan) | goral_chip sign-off | met |
 | goral_chip hold, func and scan | 0 ns | +0.154 | +0.080 (func and scan) | goral_chip sign-off | met |
@@ -150,14 +150,14 @@ Faults of the sign-off command, each with its stand-in:
   are therefore simulated as written ([[mutants.keep]]), so the draw leaves
   out their two enable gates (doc/verification.rst).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 5204511, tagged v1.2 (`git tag v1.2 5204511` makes
+Release 1.3 is commit a5d8f0c, tagged v1.3 (`git tag v1.3 a5d8f0c` makes
 the tag again in a clone that lacks it). It contains the RTL frozen at
 c02f03a with the later change 0075cd2, both levels' flows and constraints,
 the sign-off configurations and the pending list, and these build
 products, made by make from a clean checkout of it (`make signoff`, then
-`make views`), in the tenth clean build:
+`make views`), in the eleventh clean build:
 
 - goral_chip.gds with seal ring and fill, goral_qe's block GDS;
 - LEF abstracts of goral_qe and of the die with its pad openings;
@@ -170,18 +170,21 @@ products, made by make from a clean checkout of it (`make signoff`, then
   ring, scan, the model against the netlist, and open items).
 
 Verdicts at the release, `signoff run --release` on the build's
-databases: goral_qe SIGNOFF PASS, 29 passed; goral_chip SIGNOFF FAIL, 28
-passed, failed gatesim, power and ir, the three faults of the sign-off
-command above, which the release bars count as failures. goral_qe is
-signed off; goral_chip is not, for those three rows alone, and their
-stand-ins pass. The build's own area report failed on its naming of the
-new SRAM input diodes (fixed in d27c024, after the release). The records
-are in runs/release_1_2.rst.
+databases with signoff 1.6d: goral_qe SIGNOFF PASS, 29 passed; goral_chip
+SIGNOFF FAIL, 28 passed, failed gatesim, power and ir, the three faults of
+the sign-off command above, which the release bars count as failures.
+goral_qe is signed off; goral_chip is not, for those three rows alone,
+and their stand-ins pass in the same build, as do all twelve of the
+project's own checks. The records are in runs/release_1_3.rst.
 
+Release 1.2 (commit 5204511, tag v1.2, runs/release_1_2.rst), the tenth
+clean build of the same design files, had the same verdicts; its build's
+area report failed on its own naming of the SRAM input diodes (fixed in
+d27c024, which release 1.3 contains).
 Release 1.1 (commit bb80aa1, tag v1.1, runs/release_1_1.rst) had the same
 verdicts, but its chip GDS has eleven input gates over the kit's antenna
 rule once diodes are counted per layer (runs/antenna_strict.rst); release
-1.2 replaces it.
+1.2 replaced it.
 Release 1.0 (commit f444a14, tag v1.0) came before the closure of the
 clock, the scan-mode hold and the slew limits: its `--release` runs gave
 goral_qe SIGNOFF FAIL (mutants) and goral_chip SIGNOFF FAIL, 22 passed
