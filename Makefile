@@ -46,7 +46,8 @@ qe-final-report:
 	$(QE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/goral_qe/final.tcl RUN_LOG_NAME_STEM=goral_final
 
 # Views for the chip, one corner a session so that each model keeps its own
-# corner's delays
+# corner's delays, and the antenna values of the input pins in the abstract
+QE_ANTENNA_LEF = openroad -python -no_init -no_splash $(CURDIR)/flow/goral_qe/antenna_lef.py
 QE_VIEW_STAGE ?= 6_final
 .PHONY: qe-views
 qe-views:
@@ -54,6 +55,7 @@ qe-views:
 	  $(QE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/goral_qe/views.tcl RUN_LOG_NAME_STEM=goral_views_$$corner \
 	    CORNERS=$$corner VIEW_STAGE=$(QE_VIEW_STAGE) VIEW_DIR=$(QE_WORK)/views || exit 1; \
 	done
+	$(QE_ANTENNA_LEF) --odb $(QE_RESULTS)/$(QE_VIEW_STAGE).odb --lef $(QE_WORK)/views/goral_qe.lef
 
 .PHONY: qe-clean
 qe-clean:
@@ -122,6 +124,7 @@ ci-flow:
 	    RUN_LOG_NAME_STEM=goral_views_$$corner CORNERS=$$corner VIEW_STAGE=3_3_place_gp \
 	    VIEW_DIR=$(CI_QE_VIEWS) || exit 1; \
 	done
+	$(QE_ANTENNA_LEF) --odb $(CI_QE_PLACED) --lef $(CI_QE_VIEWS)/goral_qe.lef
 	rm -rf $(CHIP_WORK_HOME)/*/ihp-sg13g2/goral_chip/ci
 	$(MAKE) --no-print-directory chip-synth CHIP_VARIANT=ci QE_VIEWS=$(CI_QE_VIEWS)
 	signoff run signoff/goral_chip.toml --early $(CI_CHIP_NETLIST) -D qe_views=$(CI_QE_VIEWS) --out $(CI_OUT)/chip_early

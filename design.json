@@ -39,8 +39,8 @@
     },
     {
       "port": "in_clk",
-      "period_ns": 19.29,
-      "target_ns": 19.29
+      "period_ns": 15.15,
+      "target_ns": 15.15
     },
     {
       "port": "ring_clk",

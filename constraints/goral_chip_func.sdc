@@ -4,7 +4,7 @@
 create_clock -name clk_core -period 9.645 [get_ports clk_core]
 
 # Ingress bus clock
-create_clock -name in_clk -period 19.290 [get_ports in_clk]
+create_clock -name in_clk -period 15.150 [get_ports in_clk]
 
 # Ring clock
 create_clock -name ring_clk -period 80.0 [get_ports ring_clk]

@@ -20,10 +20,10 @@ set_global_routing_layer_adjustment Metal2 0.6
 
 set block [ord::get_db_block]
 # Guard the goral_qe boundary
-# goral_qe's abstract has no antenna values, so a chip wire that reaches one
-# of its inputs, or a chip gate that it drives, can collect more charge than
-# the rules allow while check_antennas sees nothing. A diode goes beside each
-# such pin.
+# goral_qe's abstract gives its input pins' gate areas, which antenna repair
+# then protects layer by layer, but no diode or driver area. A diode goes
+# beside each input pin and each chip gate that goral_qe drives, so that
+# every boundary net has one close to the pin.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set qe [$block findInst $::chip_qe_instance]
 set guarded {}

@@ -23,6 +23,7 @@ module egress #(
   output logic [ENTRY_BITS-1:0]   next_select_entry,
   output logic [3:0]              next_select_word,
   input  logic [6:0][31:0]        slice_word,
+  input  logic [10*LINE_ENTRIES-1:0] entry_circuit,
 
   // scan chain ends
   input  logic [7:0]              scan_chain_out,
@@ -65,6 +66,13 @@ module egress #(
   logic [$clog2(LINE_ENTRIES+1)-1:0]        free_count;
   logic [LINE_ENTRIES-1:0]                  candidate;
   logic [LINE_ENTRIES-1:0]                  candidate_cbr;
+  logic [LINE_ENTRIES-1:0]                  fill_done;
+  logic [LINE_ENTRIES-1:0]                  fresh;
+  logic [LINE_ENTRIES*LINE_ENTRIES-1:0]     same_circuit;
+  logic [LINE_ENTRIES-1:0]                  behind_other;
+  logic [LINE_ENTRIES-1:0]                  unknown;
+  logic [LINE_ENTRIES-1:0]                  holding;
+  logic [LINE_ENTRIES-1:0]                  first;
   logic [LINE_ENTRIES-1:0]                  pool;
   logic                                     pick_found;
   logic [ENTRY_BITS-1:0]                    pick_index;
@@ -113,14 +121,62 @@ module egress #(
     end
   end
 
+  // compare the circuits of the loaded entries
+  // An entry's circuit is word 0 of its line in slice 0, so the compare is
+  // good from the second cycle after its fill.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      fill_done <= '0;
+    end else begin
+      fill_done <= fill_entry;
+    end
+  end
+
+  assign fresh = fill_entry | fill_done;
+
+  always_ff @(posedge clk_core) begin
+    for (int entry = 0; entry < LINE_ENTRIES; entry++) begin
+      for (int other = 0; other < LINE_ENTRIES; other++) begin
+        same_circuit[LINE_ENTRIES*entry+other] <=
+          entry_circuit[10*entry +: 10] == entry_circuit[10*other +: 10];
+      end
+    end
+  end
+
   // pick the next cell: class 0 oldest first, then the oldest of any class
+  // A class 1 to 3 entry that is older than a class 0 entry of its own
+  // circuit joins the class 0 pool, so a circuit moved into class 0 keeps
+  // its order. A class 0 entry whose circuit is not yet compared with the
+  // older class 1 to 3 entries holds the pick until it is.
   assign candidate = entry_loaded | fill_entry;
 
   for (genvar entry = 0; entry < LINE_ENTRIES; entry++) begin : g_candidate
     assign candidate_cbr[entry] = candidate[entry] && entry_class[2*entry +: 2] == 2'd0;
   end
 
-  assign pool = (|candidate_cbr) ? candidate_cbr : candidate;
+  always_comb begin
+    for (int entry = 0; entry < LINE_ENTRIES; entry++) begin
+      behind_other[entry] = 1'b0;
+      holding[entry] = 1'b0;
+      for (int other = 0; other < LINE_ENTRIES; other++) begin
+        if (other != entry && entry_loaded[other] && entry_class[2*other +: 2] != 2'd0 &&
+            entry_older[LINE_ENTRIES*other+entry]) begin
+          behind_other[entry] = 1'b1;
+        end
+        if (other != entry && entry_loaded[other] && entry_class[2*other +: 2] == 2'd0 && !fresh[other] &&
+            entry_older[LINE_ENTRIES*entry+other] && same_circuit[LINE_ENTRIES*other+entry]) begin
+          holding[entry] = 1'b1;
+        end
+      end
+      if (entry_class[2*entry +: 2] == 2'd0 || !entry_loaded[entry]) begin
+        holding[entry] = 1'b0;
+      end
+    end
+  end
+
+  assign unknown = candidate_cbr & fresh & behind_other;
+  assign first = (candidate_cbr & ~unknown) | holding;
+  assign pool = (|first) ? first : (|unknown) ? '0 : candidate;
 
   always_comb begin
     pick_found = 1'b0;

@@ -120,6 +120,7 @@ module goral_chip #(
   logic [ENTRY_BITS-1:0]   next_select_entry;
   logic [3:0]              next_select_word;
   logic [6:0][31:0]        slice_word;
+  logic [6:0][10*LINE_ENTRIES-1:0] slice_circuit;
   logic [7:0]              scan_chain_out;
 
   // u_qe ports
@@ -448,7 +449,8 @@ module goral_chip #(
       .next_select_valid (next_select_valid),
       .next_select_entry (next_select_entry),
       .next_select_word  (next_select_word),
-      .slice_word     (slice_word[slice])
+      .slice_word     (slice_word[slice]),
+      .entry_circuit  (slice_circuit[slice])
     );
   end
 
@@ -470,6 +472,7 @@ module goral_chip #(
     .next_select_entry (next_select_entry),
     .next_select_word  (next_select_word),
     .slice_word     (slice_word),
+    .entry_circuit  (slice_circuit[0]),
     .scan_chain_out (scan_chain_out),
     .out_clk        (out_clk_pad),
     .out_data       (out_data_pad),

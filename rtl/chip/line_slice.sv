@@ -26,7 +26,8 @@ module line_slice #(
   input  logic                    next_select_valid,
   input  logic [ENTRY_BITS-1:0]   next_select_entry,
   input  logic [3:0]              next_select_word,
-  output logic [31:0]             slice_word
+  output logic [31:0]             slice_word,
+  output logic [10*LINE_ENTRIES-1:0] entry_circuit
 );
 
   localparam logic [2:0] SLICE_ID = 3'(SLICE);
@@ -102,6 +103,7 @@ module line_slice #(
     end
 
     assign egress_lines[64*entry +: 64] = line_q;
+    assign entry_circuit[10*entry +: 10] = line_q[9:0];
   end
 
   // hold this slice's word select, one bit a word

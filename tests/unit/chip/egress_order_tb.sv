@@ -18,6 +18,7 @@ module egress_order_tb;
   logic [ENTRY_BITS-1:0]   select_entry;
   logic [3:0]              select_word;
   logic [6:0][31:0]        slice_word;
+  logic [10*LINE_ENTRIES-1:0] entry_circuit;
   logic                    out_clk;
   logic [31:0]             out_data;
   logic                    out_soc;
@@ -40,6 +41,7 @@ module egress_order_tb;
     .select_entry   (select_entry),
     .select_word    (select_word),
     .slice_word     (slice_word),
+    .entry_circuit  (entry_circuit),
     .scan_chain_out (8'd0),
     .out_clk        (out_clk),
     .out_data       (out_data),
@@ -65,7 +67,20 @@ module egress_order_tb;
   int errors;
   int sent_entries[$];
   int sent_classes[$];
+  int sent_circuits[$];
+  int fill_circuits[$];
   logic [1:0] entry_class[LINE_ENTRIES];
+
+  // load each entry's circuit with its line, as slice 0's entry does
+  always @(posedge clk_core) begin
+    if (fill_entry != '0) begin
+      for (int entry = 0; entry < LINE_ENTRIES; entry++) begin
+        if (fill_entry[entry]) begin
+          entry_circuit[10*entry +: 10] <= 10'(fill_circuits.pop_front());
+        end
+      end
+    end
+  end
 
   task automatic fail(input string message);
     $display("[egress_order] ERROR at %0t: %s", $time, message);
@@ -87,10 +102,12 @@ module egress_order_tb;
     if (out_valid === 1'b1 && out_soc === 1'b1) begin
       sent_entries.push_back(int'(out_data[31:4]));
       sent_classes.push_back(int'(entry_class[out_data[4+ENTRY_BITS-1:4]]));
+      sent_circuits.push_back(int'(entry_circuit[10*out_data[4+ENTRY_BITS-1:4] +: 10]));
     end
   end
 
-  task automatic dequeue(input logic [1:0] class_number);
+  task automatic dequeue(input logic [1:0] class_number, input int circuit);
+    fill_circuits.push_back(circuit);
     @(posedge clk_core);
     #1;
     deq_valid = 1'b1;
@@ -118,11 +135,11 @@ module egress_order_tb;
 
     // fill three entries with classes 2, 1, 3, four cycles apart
     $display("[egress_order] dequeue classes 2, 1, 3, then 0");
-    dequeue(2'd2);
+    dequeue(2'd2, 1);
     repeat (3) @(posedge clk_core);
-    dequeue(2'd1);
+    dequeue(2'd1, 2);
     repeat (3) @(posedge clk_core);
-    dequeue(2'd3);
+    dequeue(2'd3, 3);
 
     // check the free count by cycle t+3 of the last deq_valid
     repeat (2) @(posedge clk_core);
@@ -130,7 +147,7 @@ module egress_order_tb;
     expect_ready(1'b1, 1'b1, "three entries busy");
 
     // a class 0 cell must follow the cell on the bus
-    dequeue(2'd0);
+    dequeue(2'd0, 4);
     repeat (2) @(posedge clk_core);
     #1;
     expect_ready(1'b0, 1'b0, "four entries busy");
@@ -144,6 +161,29 @@ module egress_order_tb;
       fail($sformatf("%0d cells left, expected 4", sent_classes.size()));
     end else if (sent_classes[0] != 2 || sent_classes[1] != 0 || sent_classes[2] != 1 || sent_classes[3] != 3) begin
       fail("bus order is not 2, 0, 1, 3");
+    end
+
+    // a class 0 cell waits for the older cell of its own circuit, which
+    // goes ahead of an older class 1 cell of another circuit
+    $display("[egress_order] dequeue class 2 of circuit 1, class 1 of circuits 2 and 5, class 0 of circuit 5");
+    sent_classes.delete();
+    sent_circuits.delete();
+    dequeue(2'd2, 1);
+    repeat (3) @(posedge clk_core);
+    dequeue(2'd1, 2);
+    repeat (3) @(posedge clk_core);
+    dequeue(2'd1, 5);
+    repeat (5) @(posedge clk_core);
+    dequeue(2'd0, 5);
+    repeat (4 * 30) @(posedge clk_core);
+    #1;
+    expect_ready(1'b1, 1'b0, "after the circuit's cells left");
+    $display("[egress_order] circuits in bus order: %p, classes %p", sent_circuits, sent_classes);
+    if (sent_circuits.size() != 4) begin
+      fail($sformatf("%0d cells left, expected 4", sent_circuits.size()));
+    end else if (sent_circuits[0] != 1 || sent_circuits[1] != 5 || sent_circuits[2] != 5 || sent_circuits[3] != 2 ||
+                 sent_classes[1] != 1 || sent_classes[2] != 0) begin
+      fail("bus order is not circuit 1, 5 (class 1), 5 (class 0), 2");
     end
 
     if (errors == 0) begin
