@@ -3,8 +3,9 @@ Design review
 
 Each row is a case from the plan's design review in which the plan failed,
 with the fix that the plan now has and the test or run that covers it. Rows
-R1 to R12 come from the review of the first plan, and rows R13 to R16 from a
-later review of the engine and the egress. Bench runs are named by their
+R1 to R12 come from the review of the first plan, rows R13 to R16 from a
+later review of the engine and the egress, and rows R17 to R20 from cases
+found in the testbench, the constraints and a rebuild of the layout. Bench runs are named by their
 plusargs (for example ``test=purge``). The state of each check is in the
 README and in runs/.
 
@@ -182,3 +183,51 @@ README and in runs/.
      - ``test=priority`` injects a CBR cell with the entries full of UBR
        cells; ``test=workload`` keeps full rate with the reservation in
        place.
+   * - R17
+     - A circuit's cells leave out of order when the circuit or its path
+       moves into class 0. Once its last class 1 to 3 cell waits in an egress
+       entry, a relink or a write of the path's class makes its next cell a
+       class 0 entry, which overtakes the old one for as long as class 0
+       cells keep arriving.
+     - high
+     - Each egress entry takes its circuit from word 0 in slice 0. A class 1
+       to 3 entry that is older than a waiting class 0 entry of its own
+       circuit joins the class 0 pool and is sent first.
+     - ``test=order`` runs the relink case and the path class case, and
+       both fail on the egress without the fix; the egress order unit test
+       and the reference model's tests check the same rule.
+   * - R18
+     - in_clk is timed at 51.84 MHz, but the interface allows 66 MHz. The
+       paths from the ingress pads into the FIFO storage and its write
+       enable, which no register breaks, have 6.45 ns at 66 MHz in place of
+       10.59 ns.
+     - medium
+     - The functional constraints time in_clk at 15.150 ns with the same
+       8.7 ns of input delay.
+     - Sign-off's setup and hold at the slow and fast corners on the twelfth
+       clean build.
+   * - R19
+     - The CBR latency is measured only with an idle egress bus. A class 0
+       cell that finds class 0 empty while the egress sends other classes
+       also waits for the rest of the cell on the bus, up to 28 cycles, and
+       misses the 24-cycle target.
+     - high
+     - None within the bus format, which sends a cell as 14 consecutive
+       words. The miss is listed, and the latency figure is the worst of
+       the idle and the loaded cases.
+     - ``test=latency`` measures both cases at every phase between in_clk
+       and clk_core; the latency goal and the project's latency script read
+       its worst figure.
+   * - R20
+     - A chip wire that lands on a goral_qe input pin charges the gate behind
+       it, which the chip's antenna repair cannot see through an abstract
+       without antenna values. goral_qe's own input diode protects it only
+       where the router joins the diode below the chip wire's layer. One
+       rebuild put ctl_wdata[53]'s hold gate at a cumulative ratio of 206.1
+       against the limit of 200.
+     - medium
+     - goral_qe's abstract gives each input pin the area of the gates behind
+       it, less the share of the limit that goral_qe's own wire takes, so
+       the chip's antenna repair protects every input layer by layer.
+     - Sign-off's antenna check and the project's per-layer antenna check
+       on the twelfth clean build's chip GDS.

@@ -158,9 +158,9 @@ them. Check that it is up to date with:
 
    python3 scripts/views/pads.py --check
 
-In short, clk_core runs at 103.68 MHz, in_clk at 51.84 MHz and ring_clk at
-12.5 MHz, the last two asynchronous to clk_core. out_clk is forwarded at
-half the core clock. The board must present the ingress bus within 8.7 ns of
+In short, clk_core runs at 103.68 MHz, in_clk at 51.84 MHz (timed up to
+66 MHz) and ring_clk at 12.5 MHz, the last two asynchronous to clk_core.
+out_clk is forwarded at half the core clock. The board must present the ingress bus within 8.7 ns of
 the rising edge of in_clk, and sample the egress bus a whole out_clk period
 after the rising edge that launched it, with outputs valid 9.6 ns after
 that edge into 10 pF. The ring's pins get 32 ns on each side.

@@ -43,7 +43,8 @@ The chip has 80 signal pads and 16 supply pads, 24 on each side, in a
    * - in_clk
      - in
      -
-     - Ingress bus clock, 51.84 MHz, asynchronous to clk_core.
+     - Ingress bus clock, 51.84 MHz and at most 66 MHz, asynchronous to
+       clk_core.
    * - in_data[31:0]
      - in
      - in_clk
@@ -220,18 +221,16 @@ While the core domain is in reset, out_clk is held low and out_valid is 0.
 Order of cells
 ~~~~~~~~~~~~~~
 
-The cells of one circuit leave in the order in which they were admitted,
-unless the circuit is moved by a relink to a path of another class while some
-of its cells still wait in egress entries. Cells of class 0 then already
-dequeued may overtake its earlier cells of the old class. To keep order across
-such a relink, wait one cell time for each line entry (28 x LINE_ENTRIES
-cycles) after the circuit becomes idle.
+The cells of one circuit leave in the order in which they were admitted.
+This also holds when a relink or a write of its path's class moves the
+circuit into class 0 while some of its cells still wait in egress entries.
 
 The egress holds LINE_ENTRIES dequeued cells. It sends a waiting class 0 (CBR)
 cell first, oldest first. It sends cells of classes 1 to 3 in the order in
 which they were dequeued, so that extra entries never starve a class of the
-weighted round robin. The last free entry is kept for a class 0 cell, so
-LINE_ENTRIES is at least 3.
+weighted round robin. A class 1 to 3 cell that was dequeued before a waiting
+class 0 cell of its own circuit is sent as a class 0 cell, in its place. The
+last free entry is kept for a class 0 cell, so LINE_ENTRIES is at least 3.
 
 Latency
 ~~~~~~~
@@ -240,9 +239,19 @@ For a class 0 cell that finds class 0 empty and no cell on the egress bus,
 the first egress word is launched at most 24 core cycles after the in_clk edge
 that samples word 13, at any phase between in_clk and clk_core and with ring
 commands running. The cycle is counted to the clk_core edge at which out_clk
-rises with word 0 and out_soc on the bus. When another cell is already on the
-egress bus, the cell also waits for the rest of that cell, up to 28 cycles
-more.
+rises with word 0 and out_soc on the bus.
+
+A cell on the egress bus is never cut. When another cell is already on the
+bus, the class 0 cell also waits for the rest of that cell, up to 28 cycles
+more, so its first word is launched at most 52 cycles after word 13. The
+24-cycle target for an empty class 0 is therefore missed while the egress
+sends other classes. The chip testbench's latency run measures both cases
+(see the README for its figures).
+
+A class 0 cell of a circuit that was moved into class 0 also waits for the
+circuit's earlier cells that are still in egress entries, 28 cycles each, and
+a class 0 cell of another circuit that was dequeued after such a cell waits
+for it too.
 
 Queueing and scheduling
 -----------------------

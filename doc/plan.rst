@@ -54,7 +54,8 @@ Clocks and modes
      - core, egress, goral_qe
    * - in_clk
      - pad in_clk
-     - 19.290 ns, asynchronous
+     - 15.150 ns (66 MHz, the interface's highest ingress rate; 51.84 MHz in
+       operation), asynchronous
      - ingress capture and FIFO write side
    * - ring_clk
      - pad ring_clk
@@ -119,8 +120,8 @@ Latency budget
 
 The limit is 24 core cycles from the in_clk edge that samples word 13 of a
 class 0 cell to the clk_core edge that launches its word 0, for an empty
-class 0 and an idle egress. The budget is counted register by register at the
-worst phase between the clocks.
+class 0. The budget below is counted register by register at the worst phase
+between the clocks, with the egress bus idle.
 
 .. list-table::
    :header-rows: 1
@@ -170,8 +171,13 @@ then starts no ring command, so a ring command never adds a slot. The line
 write precedes the enqueue, so a dequeue never reads a line before it is
 written. A cell that arrives just after a purge of the circuit recorded as the
 class head finds no record, and its dequeue reads the path and circuit
-contexts first. Under load a class 0 cell also waits for the cell on the bus,
-up to 28 cycles more.
+contexts first.
+
+Under load a class 0 cell also waits for the cell on the bus, up to 28 cycles
+more, because a cell is sent as 14 consecutive words and never cut. The
+limit is therefore met only while the egress bus is idle, and missed while
+the egress sends other classes. No pipelining can recover those cycles
+within the bus format.
 
 .. include:: plan_ring.rst
 

@@ -264,13 +264,23 @@ they show a deq_valid of port cycle t from cycle t+3.
 Whenever no cell is being sent, the egress picks at the next edge on which
 out_clk falls:
 
-1. the oldest loaded entry of class 0, or if there is none,
+1. the oldest of the loaded class 0 entries and of the loaded class 1 to 3
+   entries that are older than a class 0 entry of their own circuit, or if
+   there is none,
 2. the oldest loaded entry of any class.
 
 Age is the order of dequeue, held as a matrix of older-than bits. An entry
 that loads at that edge counts as loaded. A cell of class 0 therefore waits
-only for the cell on the bus, and cells of classes 1 to 3 leave in dequeue
-order. The entry is freed at the edge that selects its word 13.
+only for the cell on the bus and for earlier cells of its own circuit, and
+cells of classes 1 to 3 leave in dequeue order unless one of them holds back
+a class 0 cell of its circuit. The entry is freed at the edge that selects
+its word 13.
+
+An entry's circuit is bits 9:0 of word 0, which slice 0 returns from its
+egress line. The egress registers the compare of every pair of entries, so
+the compare for a new entry is good two cycles after its fill. Until then a
+new class 0 entry with an older class 1 to 3 entry waiting holds the pick,
+for at most two cycles, so that no other cell is started ahead of it.
 
 Each line slice decodes the egress's next select into a word_select
 register of its own, which is set only for the words that the slice holds.
@@ -832,6 +842,7 @@ The chip has 13 of the 22 budgeted cycles, and goral_qe has 9 from
 enq_written on its port to deq_valid on its port. Cycles count at clk_core
 edges from the in_clk edge that samples word 13, for the worst phase between
 the clocks and a class 0 cell that finds class 0 empty and the egress idle.
+With a cell on the egress bus, the cell waits up to 28 cycles more.
 
 .. list-table:: Latency register by register
    :header-rows: 1
