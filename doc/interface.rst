@@ -160,11 +160,13 @@ Ingress bus
 The ingress bus is sampled on the rising edge of in_clk. A word is taken when
 in_valid is 1. in_soc marks word 0 and is ignored when in_valid is 0. A cell
 is 14 taken words that start with an in_soc. Words may have gaps of any
-length between them, inside a cell or between cells. At full rate a cell
+length between them, inside a cell or between cells. in_clk may stop at any
+time, and every word taken before it stops is delivered. At full rate a cell
 takes 14 in_clk cycles, which is 3.70 million cells per second.
 
 in_parity makes the number of ones in in_data and in_parity odd. It is
-checked on every taken word.
+checked on every taken word of a cell. Dropped words are not checked, so they
+add nothing to PARITY_ERRORS or to ALARM bit 0.
 
 Every cell that starts with in_soc is counted once, by the first of these
 checks that it fails: a free line entry at word 0 (NO_ENTRY_DROPS), 14 words
@@ -346,7 +348,8 @@ Register ring
 The ring is a daisy chain of serial shift registers clocked by ring_clk. Each
 node shifts ring_in to ring_out through an 89-bit frame register, so a frame
 leaves a node 89 ring_clk cycles after it entered. Both pins change on the
-rising edge of ring_clk and are sampled on the next rising edge. Between
+rising edge of ring_clk and are sampled on the next rising edge. ring_clk may
+stop between any two edges, except across the release of rst_n. Between
 frames the line is 0, and a frame starts with a 1.
 
 .. list-table:: Frame, sent first bit first
@@ -385,7 +388,8 @@ any other hop, passes with only hop changed.
      - Node idle
      - Command in progress
    * - read, write
-     - Starts the command. Status 1, or 3 for an address outside the map.
+     - Starts the command, with status 1. An address outside the map gets
+       status 3 and starts no command.
      - Status 2. The frame is ignored.
    * - fetch
      - Status 1 and the result of the last command in data, or status 3 when
@@ -431,8 +435,9 @@ Chip registers (space 1)
    * - 0x1002
      - STATUS
      - R
-     - Bit 0: the engine is ready (out of reset and sweep). Bit 1: the last
-       sweep cleared whole words (after rst_n).
+     - Bit 0: the engine is ready (out of reset and sweep). Bit 1: the sweep
+       clears whole words, as after rst_n. It is 1 from rst_n until a core
+       soft reset starts, the sweep after rst_n included.
    * - 0x1003
      - ALARM
      - R, write 1 to clear
@@ -441,8 +446,9 @@ Chip registers (space 1)
    * - 0x1004
      - ALARM_ENABLE
      - RW
-     - The alarm pad is 1 when a bit is set in both ALARM and ALARM_ENABLE.
-       Reset 0.
+     - Bits 4:0, one for each ALARM bit. The alarm pad is 1 when a bit is set
+       in both ALARM and ALARM_ENABLE, and follows them within 4 ring_clk
+       cycles. Reset 0.
    * - 0x1010
      - CELLS_IN
      - R
@@ -450,7 +456,8 @@ Chip registers (space 1)
    * - 0x1011
      - CELLS_OUT
      - R
-     - Cells sent on the egress bus.
+     - Cells sent on the egress bus. A cell cut by a core reset after its
+       word 13 was launched may or may not be counted.
    * - 0x1012
      - PARITY_ERRORS
      - R
@@ -518,7 +525,8 @@ Engine registers (space 0, address bits 11:10 = 0)
    * - 0x012
      - ALARM_ENABLE
      - RW
-     - The engine alarm is 1 when a bit is set in both. Reset 0.
+     - Bits 2:0, one for each ALARM bit. The engine alarm is 1 when a bit is
+       set in both. Reset 0.
    * - 0x014 + c
      - ACCEPT_COUNT[c]
      - R
@@ -663,6 +671,24 @@ sweep arriving cells are discarded and counted in NO_BUFFER_DROPS, and engine
 commands from the ring wait. Cells queued or held in egress entries at a core
 reset are lost, and the egress finishes no cell that was on the bus. The first
 ring command and the first ingress word after any reset are handled normally.
+
+The table gives the end of the sweep as a cell sees it, counted to the in_clk
+edge that samples word 13. A core soft reset ends at the clk_core edge at
+which CONTROL bit 0 returns to 0. A word 13 sampled between the two bounds
+may be discarded or offered.
+
+.. list-table:: Word 13 after a reset, in cycles
+   :header-rows: 1
+
+   * - Counted from
+     - Always discarded up to
+     - Always offered from
+   * - rst_n rising
+     - 1,027
+     - 1,030
+   * - The end of a core soft reset
+     - 1,028
+     - 1,030
 
 Scan mode
 ---------
