@@ -54,10 +54,10 @@ Each chain end goes through the test mux of the egress, which drives
 out_data[7:0] from the chain ends while test_mode is 1.
 
 The chains are balanced within each level, because only two chains cross the
-partition boundary. goral_chip has 5,121 flops and goral_qe 2,067, so the
-chip chains take 5,121 / 6 = 853.5 flops each and the engine chains
-2,067 / 2 = 1,033.5. The longest chain sets the shift time of one load:
-1,034 cycles, or 41.4 us at 40 ns.
+partition boundary. The flops of goral_chip are shared among chains 0 to 5
+and those of goral_qe among chains 6 and 7, so the chains of one level differ
+by at most one flop. The longest chain sets the shift time of one load, one
+40 ns cycle for each of its flops.
 
 .. list-table::
    :header-rows: 1
@@ -71,37 +71,37 @@ chip chains take 5,121 / 6 = 853.5 flops each and the engine chains
    * - 0
      - in_data[0]
      - out_data[0]
-     - 853
+     - 863
      - 0
      - clk_core
    * - 1
      - in_data[1]
      - out_data[1]
-     - 854
+     - 862
      - 0
      - clk_core
    * - 2
      - in_data[2]
      - out_data[2]
-     - 853
+     - 863
      - 1
      - clk_core, ring_clk
    * - 3
      - in_data[3]
      - out_data[3]
-     - 854
+     - 863
      - 1
      - clk_core, ring_clk
    * - 4
      - in_data[4]
      - out_data[4]
-     - 853
+     - 862
      - 1
      - clk_core, ring_clk
    * - 5
      - in_data[5]
      - out_data[5]
-     - 854
+     - 863
      - 2
      - in_clk, clk_core, ring_clk
    * - 6
@@ -116,11 +116,17 @@ chip chains take 5,121 / 6 = 853.5 flops each and the engine chains
      - 1,033
      - 0
      - clk_core
+   * - All
+     -
+     -
+     - 7,243
+     - 5
+     -
 
-The figures are those of the stitched placement of both levels. Stitching
-writes the order of every chain to ``scan_chains.tsv`` in the level's report
-folder, and keeps the table above in the database as the block property
-``scan_chains``.
+The figures are those that stitching made at both levels in the eleventh
+clean build. Stitching writes the order of every chain to ``scan_chains.tsv``
+in the level's report folder, and keeps the table above in the database as
+the block property ``scan_chains``.
 
 Clock trees and lockup latches
 ------------------------------
@@ -206,10 +212,10 @@ of the netlists. The last line says ``scan shift: PASS`` or
 
 .. code-block:: text
 
-   scan shift: chain 5 (in_data[5] to out_data[5]): length 854, as stitched
+   scan shift: chain 5 (in_data[5] to out_data[5]): length 863, as stitched
    scan shift: chain 6 (in_data[6] to out_data[6]): length 1034, as stitched
    scan shift: chain 7 (in_data[7] to out_data[7]): length 1033, as stitched
-   scan shift: PASS: 8 chains of goral_chip shift 7188 flops, lengths 853, 854, 853, 854, 853, 854, 1034, 1033
+   scan shift: PASS: 8 chains of goral_chip shift 7243 flops, lengths 863, 862, 863, 863, 862, 863, 1034, 1033
 
 The simulation has no delays, so it shows the connections and the order of
 every chain but not their timing. Hold on the shift paths, across the lockup

@@ -330,13 +330,12 @@ The lengths of chains 0 to 5 are the ``scan_chains`` property of the chip's
 eco2 database, and those of chains 6 and 7, which run through goral_qe, are
 the ones that the scan shift simulation measured on the final netlists of
 the last own-checks run. The lockup latches are transparent and add no
-cycle. A full load takes 1,034 cycles, 41.4 us at 40 ns.
+cycle. A full load takes one 40 ns cycle for each flop of the longest chain.
 
 Drive every tester input, the chain inputs included, within 8.0 ns after
 the rising edge of clk_core, and hold it until the next rising edge. Strobe
 the outputs in the last 8.0 ns before the next rising edge. Every output
-drives a 10 pF tester load. Because of the hold miss under Open items,
-change in_data[1:0] no earlier than 0.2 ns after the edge.
+drives a 10 pF tester load.
 
 The constraints time the shift only. A capture cycle, with scan_en at 0 and
 test_mode at 1, is timed by neither mode, so its timing has not been
