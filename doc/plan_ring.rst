@@ -209,8 +209,8 @@ returns the two levels.
 The six event counters are 32 bits wide. The event pulses are registered once
 on entry, because they come from units across the core. The ALARM flags take
 the same registered pulses. An event in the same cycle as a write-1-to-clear
-sets its flag. alarm_state is the OR of ALARM and ALARM_ENABLE bit by bit,
-registered on clk_core.
+sets its flag. alarm_state is 1 when a bit is set in both ALARM and
+ALARM_ENABLE, and is registered on clk_core.
 
 Crossing between ring_clk and clk_core
 --------------------------------------
