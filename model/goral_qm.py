@@ -495,6 +495,7 @@ class QueueEngine:
 class EgressCell:
     line: int
     service_class: int
+    circuit: int
     contents: object = None
 
 
@@ -518,19 +519,25 @@ class EgressOrder:
     def cbr_only(self):
         return self.free == 1
 
-    def accept(self, line, service_class, contents=None):
+    def accept(self, line, service_class, circuit, contents=None):
         if self.free == 0:
             raise RuntimeError("egress entry taken with none free")
         if self.free == 1 and service_class != 0:
             raise RuntimeError("last egress entry taken by a class other than 0")
-        self.waiting.append(EgressCell(line, service_class, contents))
+        self.waiting.append(EgressCell(line, service_class, circuit, contents))
 
     def start(self):
         if self.on_bus is not None or not self.waiting:
             return None
 
-        # pick oldest class 0, else oldest in dequeue order
-        chosen = next((cell for cell in self.waiting if cell.service_class == 0), self.waiting[0])
+        # Pool every class 0 cell with the older cells of its circuit, so that
+        # a circuit moved to class 0 keeps its order.
+        pool = [
+            cell for position, cell in enumerate(self.waiting)
+            if any(later.service_class == 0 and later.circuit == cell.circuit
+                   for later in self.waiting[position:])
+        ]
+        chosen = pool[0] if pool else self.waiting[0]
         self.waiting.remove(chosen)
         self.on_bus = chosen
         return chosen

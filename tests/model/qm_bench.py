@@ -32,7 +32,9 @@ class Bench:
             if result is None:
                 return
             if not result.cleanup:
-                self.egress.accept(result.line, result.service_class, self.owner.pop(result.line))
+                tag = self.owner.pop(result.line)
+                assert tag[0] == result.circuit, f"line {result.line} dequeued for another circuit"
+                self.egress.accept(result.line, result.service_class, tag[0], tag)
 
     def cell_time(self, arrivals=()):
         self.egress.finish()

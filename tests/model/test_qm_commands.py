@@ -542,13 +542,13 @@ def test_egress_needs_three_entries():
 
 def test_egress_order():
     egress = EgressOrder(4)
-    egress.accept(10, 2)
-    egress.accept(11, 1)
-    egress.accept(12, 3)
+    egress.accept(10, 2, 100)
+    egress.accept(11, 1, 101)
+    egress.accept(12, 3, 102)
     assert egress.cbr_only
     with pytest.raises(RuntimeError):
-        egress.accept(14, 1)
-    egress.accept(13, 0)
+        egress.accept(14, 1, 104)
+    egress.accept(13, 0, 103)
     assert not egress.ready
 
     assert egress.start().line == 13
