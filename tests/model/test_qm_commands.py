@@ -1,5 +1,7 @@
 # Queue engine command outcomes
 
+import random
+
 import pytest
 
 from model import (
@@ -557,3 +559,36 @@ def test_egress_order():
     while egress.finish() is not None:
         order.append(egress.start().line if egress.waiting else None)
     assert order == [10, 11, 12, None]
+
+
+def test_egress_holding_cell_goes_first():
+    egress = EgressOrder(6)
+    egress.accept(20, 1, 10)
+    egress.accept(21, 0, 11)
+    egress.accept(22, 2, 12)
+    egress.accept(23, 0, 13)
+    egress.accept(24, 0, 12)
+
+    # line 22 holds back line 24 of its circuit, so line 23 waits for it
+    order = []
+    while (cell := egress.start()) is not None:
+        order.append(cell.line)
+        egress.finish()
+    assert order == [21, 22, 23, 24, 20]
+
+
+def test_egress_order_without_moved_circuits():
+    rng = random.Random(5)
+    for _ in range(200):
+        egress = EgressOrder(rng.choice([3, 4, 6]))
+        for line in range(30):
+            if egress.ready and rng.random() < 0.6:
+                circuit = rng.choice([0, 4]) if egress.cbr_only else rng.randrange(8)
+                egress.accept(line, circuit % 4, circuit)
+                continue
+
+            # expect class 0 oldest first, then dequeue order
+            egress.finish()
+            waiting = list(egress.waiting)
+            expected = next((cell for cell in waiting if cell.service_class == 0), waiting[0] if waiting else None)
+            assert egress.start() is expected

@@ -1,5 +1,7 @@
 # Review and corner cases
 
+import pytest
+
 from model import (
     ACCEPT_COUNT, ALARM, CAP, CIRCUIT_BASE, CIRCUITS, COMMON_SIZE, COMMON_USE,
     DISCARD_COUNT, GUARANTEE, LINES, MASK, OCCUPANCY, PATH_BASE, PATHS, STATUS,
@@ -265,3 +267,85 @@ def test_class_0_takes_last_entry(engine):
 
     started = bench.cell_time()
     assert started.contents == tag
+
+
+# circuit moved to class 0 with a cell in the egress
+
+def move_with_cell_waiting(engine, move, class_0_first=False):
+    engine.set_pools([256] * 4, [0] * 4, 0)
+    add_circuit(engine, 2, 1, 1)
+    add_circuit(engine, 3, 2, 1)
+    add_circuit(engine, 1, 4, 1)
+    add_circuit(engine, 9, 9, 0)
+    assert engine.set_path_class(5, 0) == WRITE_DONE
+    bench = Bench(engine, entries=6)
+    if class_0_first:
+        send_class_0_first(bench.egress)
+
+    # load four class 1 cells, the only one of circuit 1 third
+    tags = [bench.arrive(circuit) for circuit in (2, 2, 3, 1)]
+    bench.fill_egress(4)
+    ahead, last = [tags[0], tags[2]], tags[3]
+
+    # hold them behind a class 0 stream
+    bench.arrive(9)
+    bench.arrive(9)
+    bench.fill_egress(2)
+    for _ in range(4):
+        bench.cell_time(arrivals=[9, 9])
+    waiting = [cell.contents for cell in bench.egress.waiting]
+    assert waiting[:3] == ahead + [last]
+    assert waiting[-1][2] == 0
+    assert not Circuit.LINKED.get(engine.circuits[1])
+
+    # move circuit 1 to class 0 and queue two cells
+    if move == "relink":
+        assert engine.relink(1, 5) == WRITE_DONE
+    else:
+        assert engine.set_path_class(4, 0) == WRITE_DONE
+    moved = [bench.arrive(1), bench.arrive(1)]
+    assert [tag[2] for tag in moved] == [0, 0]
+    for _ in range(4):
+        bench.cell_time(arrivals=[9, 9])
+
+    # drain
+    for _ in range(40):
+        bench.cell_time()
+    assert bench.egress.on_bus is None and not bench.egress.waiting
+    check_invariants(engine)
+    return bench.sent, ahead, last
+
+
+# Replace the egress choice by the class 0 first rule, which ignores circuits.
+# With it the moved circuit's class 0 cells overtake its class 1 cell.
+def send_class_0_first(egress):
+    def start():
+        if egress.on_bus is not None or not egress.waiting:
+            return None
+        chosen = next((cell for cell in egress.waiting if cell.service_class == 0), egress.waiting[0])
+        egress.waiting.remove(chosen)
+        egress.on_bus = chosen
+        return chosen
+    egress.start = start
+
+
+def circuit_sent(sent, circuit):
+    return [tag for tag in sent if tag[0] == circuit]
+
+
+@pytest.mark.parametrize("move", ["relink", "path class"])
+def test_moved_circuit_keeps_order(engine, move):
+    sent, ahead, last = move_with_cell_waiting(engine, move)
+    moved = circuit_sent(sent, 1)
+    print(f"{move}: circuit 1 left as {moved}")
+    assert moved == sorted(moved)
+    assert len(moved) == 3
+
+    # the held cell goes ahead of older class 1 cells
+    assert all(sent.index(last) < sent.index(tag) for tag in ahead)
+
+
+@pytest.mark.parametrize("move", ["relink", "path class"])
+def test_class_0_first_egress_would_reorder_circuit(engine, move):
+    sent, _, last = move_with_cell_waiting(engine, move, class_0_first=True)
+    assert circuit_sent(sent, 1)[-1] == last
