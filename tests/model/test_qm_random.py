@@ -7,7 +7,7 @@ import pytest
 
 from model import (
     CAP, CIRCUIT_BASE, CLASSES, COMMON_SIZE, COMMON_USE, GUARANTEE, MASK, OCCUPANCY,
-    WEIGHT, WRITE_DONE, WRITE_REFUSED, Circuit,
+    WEIGHT, WRITE_DONE, WRITE_REFUSED, Circuit, Path,
 )
 from qm_bench import Bench, check_invariants
 
@@ -63,8 +63,9 @@ def test_random_commands(engine, seed, deep):
     bench = Bench(engine, entries=rng.choice([3, 4, 6]))
     queued = defaultdict(deque)
     shares = {"enqueue": profile.enqueue_share, "cell time": 350, "purge": profile.purge_share, "relink": 50,
-              "write": 100, "reset": 1}
+              "move": 40, "write": 100, "reset": 1}
     counts = dict.fromkeys(shares, 0)
+    moves = {"relink": 0, "path class": 0}
     fewest_free = engine.free_count
 
     for step in range(STEPS):
@@ -74,27 +75,21 @@ def test_random_commands(engine, seed, deep):
         # enqueue a burst
         if pick == "enqueue":
             for _ in range(rng.randrange(1, 4)):
-                circuit = rng.randrange(CIRCUITS_USED)
-                expected = expected_admit(engine, circuit)
-                tag = bench.arrive(circuit)
-                assert (tag is not None) == expected
-                if tag is not None:
-                    queued[tag[0], tag[2]].append(tag)
+                arrive(engine, bench, queued, rng.randrange(CIRCUITS_USED))
 
         # run a cell time
         elif pick == "cell time":
             waiting = len(bench.sent)
             bench.cell_time()
             for circuit, arrival, c in bench.sent[waiting:]:
-                assert queued[circuit, c].popleft() == (circuit, arrival, c)
+                assert queued[circuit].popleft() == (circuit, arrival, c)
 
         # purge
         elif pick == "purge":
             circuit = rng.randrange(CIRCUITS_USED)
             assert engine.purge(circuit) == WRITE_DONE
             held = bench_held(bench)
-            for c in range(CLASSES):
-                queued[circuit, c] = deque(tag for tag in queued[circuit, c] if tag in held)
+            queued[circuit] = deque(tag for tag in queued[circuit] if tag in held)
 
         # relink
         elif pick == "relink":
@@ -102,6 +97,14 @@ def test_random_commands(engine, seed, deep):
             linked = Circuit.LINKED.get(engine.circuits[circuit])
             result = engine.relink(circuit, rng.randrange(PATHS_USED))
             assert result == (WRITE_REFUSED if linked else WRITE_DONE)
+
+        # move a circuit with a cell in the egress to class 0 and enqueue
+        elif pick == "move":
+            circuit, how = move_to_class_0(engine, rng, bench)
+            if circuit is not None:
+                moves[how] += 1
+                for _ in range(rng.randrange(1, 4)):
+                    arrive(engine, bench, queued, circuit)
 
         # write a context field or a threshold
         elif pick == "write":
@@ -118,7 +121,16 @@ def test_random_commands(engine, seed, deep):
         check_invariants(engine)
         fewest_free = min(fewest_free, engine.free_count)
         if step % 1000 == 999:
-            print(f"seed {seed} step {step + 1}: {counts}, fewest free lines {fewest_free}")
+            print(f"seed {seed} step {step + 1}: {counts}, moves to class 0 {moves}, "
+                  f"fewest free lines {fewest_free}")
+
+
+def arrive(engine, bench, queued, circuit):
+    expected = expected_admit(engine, circuit)
+    tag = bench.arrive(circuit)
+    assert (tag is not None) == expected
+    if tag is not None:
+        queued[circuit].append(tag)
 
 
 def bench_held(bench):
@@ -126,6 +138,29 @@ def bench_held(bench):
     if bench.egress.on_bus is not None:
         held.add(bench.egress.on_bus.contents)
     return held
+
+
+def move_to_class_0(engine, rng, bench):
+    circuits = sorted({
+        circuit for circuit, _, c in bench_held(bench)
+        if c and not Circuit.LINKED.get(engine.circuits[circuit])
+    })
+
+    # write the class of an idle path
+    idle = [circuit for circuit in circuits
+            if not Path.LINKED.get(engine.paths[Circuit.PATH.get(engine.circuits[circuit])])]
+    if idle:
+        circuit = rng.choice(idle)
+        assert engine.set_path_class(Circuit.PATH.get(engine.circuits[circuit]), 0) == WRITE_DONE
+        return circuit, "path class"
+
+    # relink to a class 0 path
+    paths = [path for path in range(PATHS_USED) if Path.CLASS.get(engine.paths[path]) == 0]
+    if not circuits or not paths:
+        return None, None
+    circuit = rng.choice(circuits)
+    assert engine.relink(circuit, rng.choice(paths)) == WRITE_DONE
+    return circuit, "relink"
 
 
 def write_something(engine, rng, profile):
