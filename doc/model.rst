@@ -145,9 +145,23 @@ need oversized pools to see the free-line reason alone.
 Egress entry order
 ------------------
 
-``EgressOrder(entries)`` holds the line entries of the egress. It sends a
-waiting class 0 cell first, oldest first, and other cells in the order in which
-they were dequeued. An entry is free again once its cell has left the bus.
+``EgressOrder(entries)`` holds the line entries of the egress. Each entry
+keeps the class of its cell and the circuit from bits 9:0 of its connection
+tag (word 0). When the bus is free, ``start()`` forms a pool of every waiting
+class 0 cell and every waiting class 1 to 3 cell that is older than a waiting
+class 0 cell of the same circuit. The oldest cell of the pool is sent. When
+the pool is empty, the oldest waiting cell is sent, which is the one dequeued
+first. An entry is free again once its cell has left the bus.
+
+While no circuit changes class, no class 1 to 3 cell shares a circuit with a
+class 0 cell. Class 0 cells then leave first, oldest first, and the others
+follow in dequeue order. A circuit reaches class 0 with a cell still in the
+egress when it is relinked to a class 0 path, or when the class of its idle
+path is written to 0. The circuit's waiting class 1 to 3 cell then holds its
+class 0 cells back and is sent in their place, ahead of older cells of classes
+1 to 3 and of the class 0 cells of other circuits that are younger than it.
+Because a circuit can be moved only while it is idle, its cells are dequeued
+in the order in which they were admitted, and the egress keeps that order.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +170,7 @@ they were dequeued. An entry is free again once its cell has left the bus.
      - Meaning
    * - ``free``, ``ready``, ``cbr_only``
      - The number of free entries, deq_ready and deq_cbr_only
-   * - ``accept(line, service_class, contents)``
+   * - ``accept(line, service_class, circuit, contents)``
      - A dequeued cell enters a free entry. Taking the last free entry for a
        class other than 0 raises an error.
    * - ``start()``
@@ -169,7 +183,8 @@ they were dequeued. An entry is free again once its cell has left the bus.
 Entries must number at least 3 because the last free entry is kept for class
 0. The tests drive the engine and the egress together in steps of one cell
 time with up to seven engine slots in each, as goral_qe has at 28 cycles a
-cell.
+cell. The bench takes the circuit of each cell from the tag that it recorded
+for the line at enqueue and checks it against the circuit of the dequeue.
 
 What the model leaves out
 -------------------------
@@ -185,9 +200,9 @@ the following.
   counted in the chip register NO_BUFFER_DROPS.
 - The chip registers, the ring frames with their busy and error status, the
   ingress framing and its errors, and scan.
-- The order of a circuit's cells across a relink to a class of another
-  priority. The model reproduces it only when you drive ``EgressOrder`` with
-  the dequeued cells.
+- The pause of up to two cycles in the egress pick after a class 0 cell is
+  loaded while an older class 1 to 3 cell waits, during which the egress
+  compares their circuits. ``start()`` compares them at once.
 
 Tests
 -----
@@ -205,12 +220,16 @@ They need pytest and nothing else, and take about 5 seconds.
      - Contents
    * - ``test_qm_commands.py``
      - One directed case for each outcome of enqueue, dequeue, purge, relink,
-       context reads and writes, the engine registers and the egress order
+       context reads and writes, the engine registers and the egress order.
+       The egress cases include a class 0 cell that waits for a holding cell
+       of another circuit, and 200 random fills with no circuit moved.
    * - ``test_qm_review.py``
      - Purge of the only CBR circuit, context writes under traffic, G moved
        with cells queued, a path class written while idle, a class 3 cell
-       behind a class 1 backlog, the sweep after each reset, and a class 0
-       cell taking the last egress entry
+       behind a class 1 backlog, the sweep after each reset, a class 0 cell
+       taking the last egress entry, and a circuit moved to class 0 by a
+       relink or by a path class write while its class 1 cell waits in the
+       egress
    * - ``test_qm_random.py``
      - 3,000 random commands for each of three seeds, with the invariants
        checked after every step
@@ -222,14 +241,18 @@ that every line is on the free list or on exactly one circuit list, that each
 depth equals the length of its list, that n[c] equals the cells held by the
 circuits of the paths in class c, that U follows from n and G, and that the
 free list is as long as the free count in STATUS. The random test also
-predicts each admission from the registers and checks that the cells of a
-circuit leave in admission order within one class. Order across classes is
-not checked, because a relink to another class may let class 0 cells overtake
-cells still held in the egress.
+predicts each admission from the registers and checks that the cells of every
+circuit leave in admission order, whatever their classes. Among its commands,
+it moves an idle circuit that still has a class 1 to 3 cell in the egress to
+class 0, by a path class write when the path is idle and otherwise by a
+relink, and then enqueues cells for that circuit.
 
 The case of a class 3 cell behind a class 1 backlog is also run with an
 egress that sends lower classes first. There the class 3 cell never leaves,
-which shows why the egress keeps dequeue order for classes 1 to 3.
+which shows why the egress keeps dequeue order for classes 1 to 3. The cases
+of a circuit moved to class 0 are also run with an egress that sends class 0
+first without comparing circuits. There the circuit's class 0 cells leave
+before its class 1 cell.
 
 Open points
 -----------
