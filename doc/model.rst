@@ -156,12 +156,13 @@ first. An entry is free again once its cell has left the bus.
 While no circuit changes class, no class 1 to 3 cell shares a circuit with a
 class 0 cell. Class 0 cells then leave first, oldest first, and the others
 follow in dequeue order. A circuit reaches class 0 with a cell still in the
-egress when it is relinked to a class 0 path, or when the class of its idle
-path is written to 0. The circuit's waiting class 1 to 3 cell then holds its
-class 0 cells back and is sent in their place, ahead of older cells of classes
-1 to 3 and of the class 0 cells of other circuits that are younger than it.
-Because a circuit can be moved only while it is idle, its cells are dequeued
-in the order in which they were admitted, and the egress keeps that order.
+egress when it is moved to a class 0 path, by RELINK or by a write of its path
+field, or when the class of its idle path is written to 0. The circuit's
+waiting class 1 to 3 cell then holds its class 0 cells back and is sent in
+their place, ahead of older cells of classes 1 to 3 and of the class 0 cells
+of other circuits that are younger than it. Because a circuit can be moved
+only while it is idle, its cells are dequeued in the order in which they were
+admitted, and the egress keeps that order.
 
 .. list-table::
    :header-rows: 1
