@@ -5,9 +5,9 @@ Each row is a case from the plan's design review in which the plan failed,
 with the fix that the plan now has and the test or run that covers it. Rows
 R1 to R12 come from the review of the first plan, rows R13 to R16 from a
 later review of the engine and the egress, and rows R17 to R20 from cases
-found in the testbench, the constraints and a rebuild of the layout. Bench runs are named by their
-plusargs (for example ``test=purge``). The state of each check is in the
-README and in runs/.
+found in the testbench, the constraints and a rebuild of the layout. Bench
+runs are named by their plusargs (for example ``test=purge``). The state of
+each check is in the README and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +186,8 @@ README and in runs/.
    * - R17
      - A circuit's cells leave out of order when the circuit or its path
        moves into class 0. Once its last class 1 to 3 cell waits in an egress
-       entry, a relink or a write of the path's class makes its next cell a
+       entry, a relink, a write of its path or a write of the path's class
+       makes its next cell a
        class 0 entry, which overtakes the old one for as long as class 0
        cells keep arriving.
      - high

@@ -224,8 +224,9 @@ Order of cells
 ~~~~~~~~~~~~~~
 
 The cells of one circuit leave in the order in which they were admitted.
-This also holds when a relink or a write of its path's class moves the
-circuit into class 0 while some of its cells still wait in egress entries.
+This also holds when a relink, a write of the circuit's path or a write of
+its path's class moves the circuit into class 0 while some of its cells
+still wait in egress entries.
 
 The egress holds LINE_ENTRIES dequeued cells. It sends a waiting class 0 (CBR)
 cell first, oldest first. It sends cells of classes 1 to 3 in the order in
