@@ -187,9 +187,8 @@ each check is in the README and in runs/.
      - A circuit's cells leave out of order when the circuit or its path
        moves into class 0. Once its last class 1 to 3 cell waits in an egress
        entry, a relink, a write of its path or a write of the path's class
-       makes its next cell a
-       class 0 entry, which overtakes the old one for as long as class 0
-       cells keep arriving.
+       makes its next cell a class 0 entry, which overtakes the old one for
+       as long as class 0 cells keep arriving.
      - high
      - Each egress entry takes its circuit from word 0 in slice 0. A class 1
        to 3 entry that is older than a waiting class 0 entry of its own
