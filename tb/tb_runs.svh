@@ -148,12 +148,15 @@
     print_cycles();
   endtask
 
-  // CBR latency at every phase between in_clk and clk_core
+  // CBR latency at every phase between in_clk and clk_core, with the egress bus idle and busy
   static task run_latency();
     int cbr = 21;
     int spare = 600;
     int frames = 16;
+    int cbr_busy[$] = '{22, 23};
+    int other_busy[$] = '{24, 25};
     int worst;
+    int busy_worst;
     int measured;
     int load_count;
     bit load_on;
@@ -170,9 +173,17 @@
     setup_circuit(cbr, 7, 16);
     setup_path(8, 2);
     setup_circuit(spare, 8, 4);
-    post_pool(PARAM_G + 0, 8);
+    setup_path(11, 0);
+    setup_path(12, 1);
+    foreach (cbr_busy[i])
+      setup_circuit(cbr_busy[i], 11, 64);
+    foreach (other_busy[i])
+      setup_circuit(other_busy[i], 12, 512);
+    post_pool(PARAM_G + 0, 64);
+    post_pool(PARAM_G + 1, 512);
     ring_flush();
     note("CBR circuit 21 on path 7, spare circuit 600 for ring load");
+    note("circuits 22 and 23 on path 11 in class 0, 24 and 25 on path 12 in class 1, for the busy bus");
 
     // Keep engine commands on the ring: context reads, register reads, context writes
     load_on = 1'b1;
@@ -233,15 +244,167 @@
         wait_core(CELL_CYCLES);
       end
     end
+    note($sformatf("%0d latency cells with the egress bus idle, worst %0d cycles", measured, worst));
+
+    latency_on_busy_bus(cbr_busy, other_busy, busy_worst);
     load_on = 1'b0;
     ring_flush();
     drain();
-    expect_engine_counters(0, cells.size() - 1, 4'b0001, "latency");
+    check_cells_left(0, cells.size() - 1, "latency");
+    expect_engine_counters(0, cells.size() - 1, 4'b0011, "latency");
+    expect_chip_counters("latency");
     run_checks();
-    note($sformatf("%0d latency cells, worst %0d cycles", measured, worst));
+    note($sformatf("CBR latency worst %0d cycles with the egress bus idle, %0d cycles with it busy", worst,
+                   busy_worst));
+    if (busy_worst > worst)
+      worst = busy_worst;
     $display("FIGURE cbr_latency_cycles %0d", worst);
     print_cycles();
   endtask
+
+  // Send class 0 cells among class 1 cells at 66 MHz, faster than the egress
+  // sends them, and measure each class 0 cell that finds class 0 empty. Such
+  // a cell also waits for the rest of the cell on the bus, which is never
+  // preempted, so its bound is one cell time above that of the idle bus.
+  static task latency_on_busy_bus(int cbr_circuits[$], int other_circuits[$], output int worst);
+    int count = 400;
+    int phase_bins = 8;
+    int position_bins = 7;
+    int first;
+    int last;
+    int step;
+    int previous;
+    int latency;
+    int measured;
+    int over;
+    int gaps;
+    int last_out;
+    int bin;
+    int phase_hits[];
+    int position_hits[];
+    int phases_covered;
+    int positions_covered;
+    bit empty;
+    realtime cell_time;
+    realtime word_13;
+    realtime phase;
+    realtime position;
+    realtime bus_start;
+    realtime bus_end;
+
+    // Queue six class 1 cells, then hold in_clk so that the class 0 cell's
+    // word 13 lands at the next point of a golden-ratio sweep across the
+    // cell on the bus. The launches of a busy bus lie on a grid of 28 cycles
+    // from a clk_core edge, so the sweep covers every in_clk phase as well.
+    set_in_period(15.15);
+    cell_time = CELL_CYCLES * core_period;
+    first = cells.size();
+    step = 0;
+    for (int i = 0; i < count; i++) begin
+      if (i % 7 != 6) begin
+        void'(queue_cell(other_circuits[i % other_circuits.size()]));
+        continue;
+      end
+      while (in_queue.size() > 0 || out_log.size() == 0 || out_log[out_log.size() - 1].cell_index < first)
+        @(posedge in_clk);
+      pause_in_clock();
+      word_13 = out_log[out_log.size() - 1].t_launch + (step * 0.618034 - $floor(step * 0.618034)) * cell_time;
+      while (word_13 - CELL_WORDS * in_period < $realtime + in_period)
+        word_13 += cell_time;
+      void'(queue_cell(cbr_circuits[step % cbr_circuits.size()]));
+      resume_in_clock_at(round_ps(word_13 - CELL_WORDS * in_period));
+      step++;
+    end
+    last = cells.size() - 1;
+    mark(first, last, 1, 1'b0);
+    drain();
+    set_in_period(19.290);
+    check_cells_left(first, last, "busy bus");
+
+    // Check that each cell followed the one before it with no gap
+    last_out = -1;
+    gaps = 0;
+    bus_start = 0.0;
+    bus_end = 0.0;
+    foreach (out_log[i]) begin
+      if (out_log[i].cell_index < first || out_log[i].cell_index > last)
+        continue;
+      if (last_out < 0) begin
+        bus_start = out_log[i].t_launch;
+      end else if (out_log[i].t_launch - out_log[last_out].t_launch > cell_time + core_period / 2.0) begin
+        gaps++;
+        if (gaps <= 5)
+          error($sformatf("egress bus idle for %0.1f cycles before cell %0d under load",
+                          (out_log[i].t_launch - out_log[last_out].t_launch - cell_time) / core_period,
+                          out_log[i].cell_index));
+      end
+      last_out = i;
+      bus_end = out_log[i].t_launch + cell_time;
+    end
+    check(gaps == 0, $sformatf("egress bus idle %0d times under load", gaps));
+    note($sformatf("egress bus busy from %0.3f us to %0.3f us", bus_start / 1000.0, bus_end / 1000.0));
+
+    // Measure class 0 cells whose word 13 came after the last word of the class 0 cell before
+    phase_hits = new[phase_bins];
+    position_hits = new[position_bins];
+    worst = 0;
+    measured = 0;
+    over = 0;
+    previous = -1;
+    for (int k = first; k <= last; k++) begin
+      if (cells[k].class_id != 0)
+        continue;
+      empty = previous < 0 || (cells[previous].left > 0 &&
+                               cells[k].t_last > cells[previous].t_launch + (2 * CELL_WORDS - 2) * core_period);
+      previous = k;
+      if (!empty || cells[k].left == 0)
+        continue;
+      latency = cycles_after(cells[k].t_last, cells[k].t_launch);
+      phase = cells[k].t_last - core_period / 2.0;
+      phase -= $floor(phase / core_period) * core_period;
+      position = cell_on_bus(cells[k].t_last);
+      bin = $rtoi(phase / core_period * phase_bins);
+      phase_hits[bin % phase_bins]++;
+      bin = $rtoi(position / cell_time * position_bins);
+      position_hits[bin % position_bins]++;
+      measured++;
+      if (latency > LATENCY_LIMIT)
+        over++;
+      if (latency > worst)
+        worst = latency;
+      note($sformatf("busy bus: cell %0d, phase %4.2f ns, word 13 %4.1f cycles into the cell on the bus: %0d cycles",
+                     k, phase, position / core_period, latency));
+      check(latency <= LATENCY_LIMIT + CELL_CYCLES,
+            $sformatf("CBR latency %0d cycles above %0d with the egress bus busy", latency,
+                      LATENCY_LIMIT + CELL_CYCLES));
+    end
+
+    // Check that the sweep reached every phase and every part of the cell on the bus
+    phases_covered = 0;
+    foreach (phase_hits[b])
+      phases_covered += (phase_hits[b] > 0) ? 1 : 0;
+    positions_covered = 0;
+    foreach (position_hits[b])
+      positions_covered += (position_hits[b] > 0) ? 1 : 0;
+    check(phases_covered == phase_bins,
+          $sformatf("busy bus: word 13 fell in %0d of %0d phase bins", phases_covered, phase_bins));
+    check(positions_covered == position_bins,
+          $sformatf("busy bus: word 13 fell in %0d of %0d parts of the cell on the bus", positions_covered,
+                    position_bins));
+    check(measured == step, $sformatf("busy bus: only %0d of %0d class 0 cells found class 0 empty", measured, step));
+    note($sformatf("busy bus: %0d class 0 cells found class 0 empty, %0d over %0d cycles, worst %0d cycles",
+                   measured, over, LATENCY_LIMIT, worst));
+  endtask
+
+  // Time since the cell on the egress bus started, at a given moment
+  static function realtime cell_on_bus(realtime when);
+    realtime start;
+    start = 0.0;
+    foreach (out_log[i])
+      if (out_log[i].t_launch <= when)
+        start = out_log[i].t_launch;
+    return when - start;
+  endfunction
 
   // Chip reset in mid-traffic, swept across a word crossing
   static task run_reset_chip();
