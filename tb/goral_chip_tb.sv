@@ -287,6 +287,7 @@ module goral_chip_tb;
       "purge":       tb::run_purge();
       "errors":      tb::run_errors();
       "priority":    tb::run_priority();
+      "order":       tb::run_order();
       "ring":        tb::run_ring();
       "random":      tb::run_random();
       default:       tb::error($sformatf("unknown test %s", test_name));

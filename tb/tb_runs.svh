@@ -1473,6 +1473,114 @@
     run_checks();
   endtask
 
+  // Cells of one circuit in admission order when the circuit or its path moves into class 0
+  static task run_order();
+    start_run();
+    order_into_class_zero(1'b1);
+    restart_chip();
+    order_into_class_zero(1'b0);
+    print_cycles();
+  endtask
+
+  // Class 2 cells keep the bus busy while the only cell X of circuit 100 is
+  // dequeued into an egress entry behind them, and class 0 cells then arrive
+  // faster than the egress sends them, so X waits. Once the circuit is idle,
+  // and one cell time for each line entry later, either the circuit is
+  // relinked to a class 0 path or its own path is put in class 0. Its next
+  // cell Y then queues in class 0 and must still leave after X.
+  static task order_into_class_zero(bit relink);
+    int slow = 100;
+    int busy = 200;
+    int cbr = 300;
+    int first;
+    int last;
+    int x;
+    int y;
+    int result;
+    bit waiting;
+    logic [63:0] value;
+    string what;
+
+    what = relink ? "relink" : "path class";
+    setup_path(10, 1);
+    setup_path(20, 2);
+    setup_path(30, 0);
+    setup_path(31, 0);
+    setup_circuit(slow, 10, 1000);
+    setup_circuit(busy, 20, 1000);
+    setup_circuit(cbr, 30, 1000);
+    post_pool(PARAM_G + 0, 700);
+    post_pool(PARAM_G + 1, 100);
+    post_pool(PARAM_G + 2, 100);
+    post_pool(PARAM_S, 124);
+    ring_flush();
+    note($sformatf("%s: circuit %0d on path 10 in class 1, %0d on path 20 in class 2, %0d on path 30 in class 0",
+                   what, slow, busy, cbr));
+    run_progress();
+
+    // Queue the class 2 cells, X and the class 0 cells at 66 MHz
+    set_in_period(15.15);
+    first = cells.size();
+    for (int i = 0; i < 60; i++)
+      void'(queue_cell(busy));
+    x = queue_cell(slow);
+    for (int i = 0; i < 500; i++)
+      void'(queue_cell(cbr));
+
+    // Wait for X's enqueue, then for its dequeue, and one cell time for each line entry
+    while (cells[x].t_last == 0.0)
+      @(posedge in_clk);
+    wait_core(DECIDE_CYCLES);
+    value = 64'd1 << 60;
+    for (int tries = 0; tries < 40 && field_linked(value); tries++)
+      reg_read(ENG_CIRCUIT + 16'(slow), value);
+    check(!field_linked(value), $sformatf("%s: circuit %0d still linked after X was enqueued", what, slow));
+    wait_core(CELL_CYCLES * line_entries);
+    waiting = cells[x].left == 0;
+
+    // Move the circuit, or its path, into class 0
+    if (relink) begin
+      reg_write(ENG_RELINK, 64'(slow) | (64'd31 << 16), result);
+      check(result == 0, $sformatf("relink of the idle circuit %0d to path 31 gave result %0d", slow, result));
+      circuit_path[slow] = 31;
+    end else begin
+      value = 64'd1 << 30;
+      for (int tries = 0; tries < 40 && value[30]; tries++)
+        reg_read(ENG_PATH + 16'd10, value);
+      check(!value[30], "path class: path 10 still linked after circuit 100 went idle");
+      reg_write_expect(ENG_MASK, MASK_PATH_CLASS, 0, "path class: MASK of the class field");
+      mask_shadow = MASK_PATH_CLASS;
+      reg_write_expect(ENG_PATH + 16'd10, 64'd0, 0, "path class: class 0 for the idle path 10");
+      path_class[10] = 0;
+    end
+    note($sformatf("%s: circuit %0d moved into class 0 with X %s", what, slow,
+                   waiting ? "still in an egress entry" : "already sent"));
+
+    // Queue Y behind the class 0 cells, then more class 0 cells
+    y = queue_cell(slow);
+    for (int i = 0; i < 100; i++)
+      void'(queue_cell(cbr));
+    last = cells.size() - 1;
+    mark(first, last, 1, 1'b0);
+    drain();
+    progress_on = 1'b0;
+    set_in_period(19.290);
+
+    // Check X before Y; the egress monitor checks the order of every circuit
+    check_cells_left(first, last, what);
+    if (cells[x].left > 0 && cells[y].left > 0) begin
+      note($sformatf("%s: X left at %0.3f us, Y at %0.3f us", what, cells[x].t_launch / 1000.0,
+                     cells[y].t_launch / 1000.0));
+      check(cells[x].t_launch < cells[y].t_launch,
+            $sformatf("%s: Y (cell %0d) of circuit %0d left at %0.3f us, before X (cell %0d) at %0.3f us", what, y,
+                      slow, cells[y].t_launch / 1000.0, x, cells[x].t_launch / 1000.0));
+    end
+    expect_chip_counters(what);
+    expect_engine_counters(first, last, 4'b0111, what);
+    expect_engine_idle(what, 4'b0111, 1'b1);
+    run_checks();
+  endtask
+
   // Register access through the ring
   static task run_ring();
     int status;

@@ -124,6 +124,14 @@
     identify_chip();
   endtask
 
+  // Apply rst_n between the parts of a run and wait for the engine
+  static task restart_chip();
+    ring_flush();
+    chip_reset(250.0);
+    wait_egress_running(chip_epoch);
+    identify_chip();
+  endtask
+
   // Bound on when a queued frame has acted
   static function realtime ring_horizon();
     return $realtime + (ring_tx_queue.size() + 3) * (RING_BITS + RING_GAP) * ring_period;
