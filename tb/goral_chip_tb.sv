@@ -58,6 +58,7 @@ module goral_chip_tb;
   // Run options
   string       test_name;
   int unsigned seed = 0;
+  int          rounds = 0;
   realtime     core_period = 0.0;
   realtime     core_high = 0.0;
   realtime     in_period = 0.0;
@@ -255,6 +256,8 @@ module goral_chip_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 9.645;
     core_period = tb::round_ps(period_ns);

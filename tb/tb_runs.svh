@@ -1833,8 +1833,22 @@
     cell_on_every_path("every path after a core soft reset");
   endtask
 
-  // Random traffic and settings
+  // Random traffic and settings, one round for each seed from +seed on
   static task run_random();
+    for (int round = 0; round < rounds; round++) begin
+      if (round == 0) begin
+        start_run();
+      end else begin
+        restart_chip();
+        void'($urandom((seed + round) * 7919 + test_name.len()));
+        note($sformatf("round %0d, seed %0d", round + 1, seed + round));
+      end
+      random_round();
+    end
+    print_cycles();
+  endtask
+
+  static task random_round();
     int circuits[$];
     int paths[4] = '{11, 12, 13, 14};
     int classes[4];
@@ -1842,7 +1856,6 @@
     int last;
     int result;
 
-    start_run();
     for (int p = 0; p < 4; p++) begin
       classes[p] = (p == 0) ? 0 : $urandom_range(3, 1);
       setup_path(paths[p], classes[p]);
@@ -1886,5 +1899,4 @@
     expect_engine_counters(first, last, 4'b1111, "random");
     expect_chip_counters("random");
     run_checks();
-    print_cycles();
   endtask

@@ -11,9 +11,9 @@ from pathlib import Path
 import inputs
 
 # Longest first, so that the last runs overlap the long ones
-RUNS = ["+test=ring", "+test=pools", "+test=reset_soft", "+test=commands", "+test=random +seed=1",
-        "+test=random +seed=2", "+test=priority", "+test=reset_chip", "+test=purge", "+test=errors",
-        "+test=workload", "+test=latency"]
+RUNS = ["+test=ring", "+test=pools", "+test=random +seed=1 +rounds=2", "+test=order", "+test=reset_soft",
+        "+test=commands", "+test=priority", "+test=reset_chip", "+test=purge", "+test=latency", "+test=errors",
+        "+test=workload"]
 NETLISTS = {"synth": "1_2_yosys.v", "final": "6_final.v"}
 
 parser = argparse.ArgumentParser(description="Run the chip testbench on the netlists of both levels, with cell "
