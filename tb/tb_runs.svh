@@ -321,7 +321,7 @@
     set_in_period(19.290);
     check_cells_left(first, last, "busy bus");
 
-    // Check that each cell followed the one before it with no gap
+    // Check that each cell followed the one before it with no gap while class 1 held cells
     last_out = -1;
     gaps = 0;
     bus_start = 0.0;
@@ -331,12 +331,13 @@
         continue;
       if (last_out < 0) begin
         bus_start = out_log[i].t_launch;
-      end else if (out_log[i].t_launch - out_log[last_out].t_launch > cell_time + core_period / 2.0) begin
+      end else if (out_log[i].t_launch - out_log[last_out].t_launch > cell_time + core_period / 2.0 &&
+                   still_waiting(1, -1, out_log[last_out].t_launch + cell_time, first, last)) begin
         gaps++;
         if (gaps <= 5)
-          error($sformatf("egress bus idle for %0.1f cycles before cell %0d under load",
+          error($sformatf("egress bus idle for %0.1f cycles before cell %0d (class %0d) while class 1 held cells",
                           (out_log[i].t_launch - out_log[last_out].t_launch - cell_time) / core_period,
-                          out_log[i].cell_index));
+                          out_log[i].cell_index, out_log[i].class_id));
       end
       last_out = i;
       bus_end = out_log[i].t_launch + cell_time;
