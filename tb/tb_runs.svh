@@ -264,8 +264,9 @@
 
   // Send class 0 cells among class 1 cells at 66 MHz, faster than the egress
   // sends them, and measure each class 0 cell that finds class 0 empty. Such
-  // a cell also waits for the rest of the cell on the bus, which is never
-  // preempted, so its bound is one cell time above that of the idle bus.
+  // a cell can wait for a whole cell that the egress started before it was
+  // ready, because a cell on the bus is never preempted, so its bound is one
+  // cell time above that of the idle bus.
   static task latency_on_busy_bus(int cbr_circuits[$], int other_circuits[$], output int worst);
     int count = 400;
     int phase_bins = 8;
@@ -1567,7 +1568,7 @@
     progress_on = 1'b0;
     set_in_period(19.290);
 
-    // Check X before Y; the egress monitor checks the order of every circuit
+    // Check X before Y, with the order of every circuit checked by the egress monitor
     check_cells_left(first, last, what);
     if (cells[x].left > 0 && cells[y].left > 0) begin
       note($sformatf("%s: X left at %0.3f us, Y at %0.3f us", what, cells[x].t_launch / 1000.0,
