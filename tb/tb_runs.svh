@@ -1478,19 +1478,22 @@
   // Cells of one circuit in admission order when the circuit or its path moves into class 0
   static task run_order();
     start_run();
-    order_into_class_zero(1'b1);
+    order_into_class_zero("relink");
     restart_chip();
-    order_into_class_zero(1'b0);
+    order_into_class_zero("path write");
+    restart_chip();
+    order_into_class_zero("path class");
     print_cycles();
   endtask
 
   // Class 2 cells keep the bus busy while the only cell X of circuit 100 is
   // dequeued into an egress entry behind them, and class 0 cells then arrive
   // faster than the egress sends them, so X waits. Once the circuit is idle,
-  // and one cell time for each line entry later, either the circuit is
-  // relinked to a class 0 path or its own path is put in class 0. Its next
-  // cell Y then queues in class 0 and must still leave after X.
-  static task order_into_class_zero(bit relink);
+  // and one cell time for each line entry later, the circuit is relinked to
+  // a class 0 path, or its path field is written with that path, or its own
+  // path is put in class 0. Its next cell Y then queues in class 0 and must
+  // still leave after X.
+  static task order_into_class_zero(string what);
     int slow = 100;
     int busy = 200;
     int cbr = 300;
@@ -1501,9 +1504,7 @@
     int result;
     bit waiting;
     logic [63:0] value;
-    string what;
 
-    what = relink ? "relink" : "path class";
     setup_path(10, 1);
     setup_path(20, 2);
     setup_path(30, 0);
@@ -1541,9 +1542,14 @@
     waiting = cells[x].left == 0;
 
     // Move the circuit, or its path, into class 0
-    if (relink) begin
+    if (what == "relink") begin
       reg_write(ENG_RELINK, 64'(slow) | (64'd31 << 16), result);
       check(result == 0, $sformatf("relink of the idle circuit %0d to path 31 gave result %0d", slow, result));
+      circuit_path[slow] = 31;
+    end else if (what == "path write") begin
+      reg_write_expect(ENG_MASK, 64'hFF << 42, 0, "path write: MASK of the path field");
+      mask_shadow = 64'hFF << 42;
+      reg_write_expect(ENG_CIRCUIT + 16'(slow), 64'd31 << 42, 0, "path write: path 31 for the idle circuit 100");
       circuit_path[slow] = 31;
     end else begin
       value = 64'd1 << 30;
