@@ -344,7 +344,8 @@
       bus_end = out_log[i].t_launch + cell_time;
     end
     check(gaps == 0, $sformatf("egress bus idle %0d times under load", gaps));
-    note($sformatf("egress bus busy from %0.3f us to %0.3f us", bus_start / 1000.0, bus_end / 1000.0));
+    note($sformatf("egress bus under load from %0.3f us to %0.3f us, %0d gaps", bus_start / 1000.0,
+                   bus_end / 1000.0, gaps));
 
     // Measure class 0 cells whose word 13 came after the last word of the class 0 cell before
     phase_hits = new[phase_bins];
