@@ -148,12 +148,15 @@
     print_cycles();
   endtask
 
-  // CBR latency at every phase between in_clk and clk_core
+  // CBR latency at every phase between in_clk and clk_core, with the egress bus idle and busy
   static task run_latency();
     int cbr = 21;
     int spare = 600;
     int frames = 16;
+    int cbr_busy[$] = '{22, 23};
+    int other_busy[$] = '{24, 25};
     int worst;
+    int busy_worst;
     int measured;
     int load_count;
     bit load_on;
@@ -170,9 +173,17 @@
     setup_circuit(cbr, 7, 16);
     setup_path(8, 2);
     setup_circuit(spare, 8, 4);
-    post_pool(PARAM_G + 0, 8);
+    setup_path(11, 0);
+    setup_path(12, 1);
+    foreach (cbr_busy[i])
+      setup_circuit(cbr_busy[i], 11, 64);
+    foreach (other_busy[i])
+      setup_circuit(other_busy[i], 12, 512);
+    post_pool(PARAM_G + 0, 64);
+    post_pool(PARAM_G + 1, 512);
     ring_flush();
     note("CBR circuit 21 on path 7, spare circuit 600 for ring load");
+    note("circuits 22 and 23 on path 11 in class 0, 24 and 25 on path 12 in class 1, for the busy bus");
 
     // Keep engine commands on the ring: context reads, register reads, context writes
     load_on = 1'b1;
@@ -233,15 +244,170 @@
         wait_core(CELL_CYCLES);
       end
     end
+    note($sformatf("%0d latency cells with the egress bus idle, worst %0d cycles", measured, worst));
+
+    latency_on_busy_bus(cbr_busy, other_busy, busy_worst);
     load_on = 1'b0;
     ring_flush();
     drain();
-    expect_engine_counters(0, cells.size() - 1, 4'b0001, "latency");
+    check_cells_left(0, cells.size() - 1, "latency");
+    expect_engine_counters(0, cells.size() - 1, 4'b0011, "latency");
+    expect_chip_counters("latency");
     run_checks();
-    note($sformatf("%0d latency cells, worst %0d cycles", measured, worst));
+    note($sformatf("CBR latency worst %0d cycles with the egress bus idle, %0d cycles with it busy", worst,
+                   busy_worst));
+    if (busy_worst > worst)
+      worst = busy_worst;
     $display("FIGURE cbr_latency_cycles %0d", worst);
     print_cycles();
   endtask
+
+  // Send class 0 cells among class 1 cells at 66 MHz, faster than the egress
+  // sends them, and measure each class 0 cell that finds class 0 empty. Such
+  // a cell can wait for a whole cell that the egress started before it was
+  // ready, because a cell on the bus is never preempted, so its bound is one
+  // cell time above that of the idle bus.
+  static task latency_on_busy_bus(int cbr_circuits[$], int other_circuits[$], output int worst);
+    int count = 400;
+    int phase_bins = 8;
+    int position_bins = 7;
+    int first;
+    int last;
+    int step;
+    int previous;
+    int latency;
+    int measured;
+    int over;
+    int gaps;
+    int last_out;
+    int bin;
+    int phase_hits[];
+    int position_hits[];
+    int phases_covered;
+    int positions_covered;
+    bit empty;
+    realtime cell_time;
+    realtime word_13;
+    realtime phase;
+    realtime position;
+    realtime bus_start;
+    realtime bus_end;
+
+    // Queue six class 1 cells, then hold in_clk so that the class 0 cell's
+    // word 13 lands at the next point of a golden-ratio sweep across the
+    // cell on the bus. The launches of a busy bus lie on a grid of 28 cycles
+    // from a clk_core edge, so the sweep covers every in_clk phase as well.
+    set_in_period(15.15);
+    cell_time = CELL_CYCLES * core_period;
+    first = cells.size();
+    step = 0;
+    for (int i = 0; i < count; i++) begin
+      if (i % 7 != 6) begin
+        void'(queue_cell(other_circuits[i % other_circuits.size()]));
+        continue;
+      end
+      while (in_queue.size() > 0 || out_log.size() == 0 || out_log[out_log.size() - 1].cell_index < first)
+        @(posedge in_clk);
+      pause_in_clock();
+      word_13 = out_log[out_log.size() - 1].t_launch + (step * 0.618034 - $floor(step * 0.618034)) * cell_time;
+      while (word_13 - CELL_WORDS * in_period < $realtime + in_period)
+        word_13 += cell_time;
+      void'(queue_cell(cbr_circuits[step % cbr_circuits.size()]));
+      resume_in_clock_at(round_ps(word_13 - CELL_WORDS * in_period));
+      step++;
+    end
+    last = cells.size() - 1;
+    mark(first, last, 1, 1'b0);
+    drain();
+    set_in_period(19.290);
+    check_cells_left(first, last, "busy bus");
+
+    // Check that each cell followed the one before it with no gap while class 1 held cells
+    last_out = -1;
+    gaps = 0;
+    bus_start = 0.0;
+    bus_end = 0.0;
+    foreach (out_log[i]) begin
+      if (out_log[i].cell_index < first || out_log[i].cell_index > last)
+        continue;
+      if (last_out < 0) begin
+        bus_start = out_log[i].t_launch;
+      end else if (out_log[i].t_launch - out_log[last_out].t_launch > cell_time + core_period / 2.0 &&
+                   still_waiting(1, -1, out_log[last_out].t_launch + cell_time, first, last)) begin
+        gaps++;
+        if (gaps <= 5)
+          error($sformatf("egress bus idle for %0.1f cycles before cell %0d (class %0d) while class 1 held cells",
+                          (out_log[i].t_launch - out_log[last_out].t_launch - cell_time) / core_period,
+                          out_log[i].cell_index, out_log[i].class_id));
+      end
+      last_out = i;
+      bus_end = out_log[i].t_launch + cell_time;
+    end
+    check(gaps == 0, $sformatf("egress bus idle %0d times under load", gaps));
+    note($sformatf("egress bus under load from %0.3f us to %0.3f us, %0d gaps", bus_start / 1000.0,
+                   bus_end / 1000.0, gaps));
+
+    // Measure class 0 cells whose word 13 came after the last word of the class 0 cell before
+    phase_hits = new[phase_bins];
+    position_hits = new[position_bins];
+    worst = 0;
+    measured = 0;
+    over = 0;
+    previous = -1;
+    for (int k = first; k <= last; k++) begin
+      if (cells[k].class_id != 0)
+        continue;
+      empty = previous < 0 || (cells[previous].left > 0 &&
+                               cells[k].t_last > cells[previous].t_launch + (2 * CELL_WORDS - 2) * core_period);
+      previous = k;
+      if (!empty || cells[k].left == 0)
+        continue;
+      latency = cycles_after(cells[k].t_last, cells[k].t_launch);
+      phase = cells[k].t_last - core_period / 2.0;
+      phase -= $floor(phase / core_period) * core_period;
+      position = cell_on_bus(cells[k].t_last);
+      bin = $rtoi(phase / core_period * phase_bins);
+      phase_hits[bin % phase_bins]++;
+      bin = $rtoi(position / cell_time * position_bins);
+      position_hits[bin % position_bins]++;
+      measured++;
+      if (latency > LATENCY_LIMIT)
+        over++;
+      if (latency > worst)
+        worst = latency;
+      note($sformatf("busy bus: cell %0d, phase %4.2f ns, word 13 %4.1f cycles into the cell on the bus: %0d cycles",
+                     k, phase, position / core_period, latency));
+      check(latency <= LATENCY_LIMIT + CELL_CYCLES,
+            $sformatf("CBR latency %0d cycles above %0d with the egress bus busy", latency,
+                      LATENCY_LIMIT + CELL_CYCLES));
+    end
+
+    // Check that the sweep reached every phase and every part of the cell on the bus
+    phases_covered = 0;
+    foreach (phase_hits[b])
+      phases_covered += (phase_hits[b] > 0) ? 1 : 0;
+    positions_covered = 0;
+    foreach (position_hits[b])
+      positions_covered += (position_hits[b] > 0) ? 1 : 0;
+    check(phases_covered == phase_bins,
+          $sformatf("busy bus: word 13 fell in %0d of %0d phase bins", phases_covered, phase_bins));
+    check(positions_covered == position_bins,
+          $sformatf("busy bus: word 13 fell in %0d of %0d parts of the cell on the bus", positions_covered,
+                    position_bins));
+    check(measured == step, $sformatf("busy bus: only %0d of %0d class 0 cells found class 0 empty", measured, step));
+    note($sformatf("busy bus: %0d class 0 cells found class 0 empty, %0d over %0d cycles, worst %0d cycles",
+                   measured, over, LATENCY_LIMIT, worst));
+  endtask
+
+  // Time since the cell on the egress bus started, at a given moment
+  static function realtime cell_on_bus(realtime when);
+    realtime start;
+    start = 0.0;
+    foreach (out_log[i])
+      if (out_log[i].t_launch <= when)
+        start = out_log[i].t_launch;
+    return when - start;
+  endfunction
 
   // Chip reset in mid-traffic, swept across a word crossing
   static task run_reset_chip();
@@ -1310,6 +1476,120 @@
     run_checks();
   endtask
 
+  // Cells of one circuit in admission order when the circuit or its path moves into class 0
+  static task run_order();
+    start_run();
+    order_into_class_zero("relink");
+    restart_chip();
+    order_into_class_zero("path write");
+    restart_chip();
+    order_into_class_zero("path class");
+    print_cycles();
+  endtask
+
+  // Class 2 cells keep the bus busy while the only cell X of circuit 100 is
+  // dequeued into an egress entry behind them, and class 0 cells then arrive
+  // faster than the egress sends them, so X waits. Once the circuit is idle,
+  // and one cell time for each line entry later, the circuit is relinked to
+  // a class 0 path, or its path field is written with that path, or its own
+  // path is put in class 0. Its next cell Y then queues in class 0 and must
+  // still leave after X.
+  static task order_into_class_zero(string what);
+    int slow = 100;
+    int busy = 200;
+    int cbr = 300;
+    int first;
+    int last;
+    int x;
+    int y;
+    int result;
+    bit waiting;
+    logic [63:0] value;
+
+    setup_path(10, 1);
+    setup_path(20, 2);
+    setup_path(30, 0);
+    setup_path(31, 0);
+    setup_circuit(slow, 10, 1000);
+    setup_circuit(busy, 20, 1000);
+    setup_circuit(cbr, 30, 1000);
+    post_pool(PARAM_G + 0, 700);
+    post_pool(PARAM_G + 1, 100);
+    post_pool(PARAM_G + 2, 100);
+    post_pool(PARAM_S, 124);
+    ring_flush();
+    note($sformatf("%s: circuit %0d on path 10 in class 1, %0d on path 20 in class 2, %0d on path 30 in class 0",
+                   what, slow, busy, cbr));
+    run_progress();
+
+    // Queue the class 2 cells, X and the class 0 cells at 66 MHz
+    set_in_period(15.15);
+    first = cells.size();
+    for (int i = 0; i < 60; i++)
+      void'(queue_cell(busy));
+    x = queue_cell(slow);
+    for (int i = 0; i < 500; i++)
+      void'(queue_cell(cbr));
+
+    // Wait for X's enqueue, then for its dequeue, and one cell time for each line entry
+    while (cells[x].t_last == 0.0)
+      @(posedge in_clk);
+    wait_core(DECIDE_CYCLES);
+    value = 64'd1 << 60;
+    for (int tries = 0; tries < 40 && field_linked(value); tries++)
+      reg_read(ENG_CIRCUIT + 16'(slow), value);
+    check(!field_linked(value), $sformatf("%s: circuit %0d still linked after X was enqueued", what, slow));
+    wait_core(CELL_CYCLES * line_entries);
+    waiting = cells[x].left == 0;
+
+    // Move the circuit, or its path, into class 0
+    if (what == "relink") begin
+      reg_write(ENG_RELINK, 64'(slow) | (64'd31 << 16), result);
+      check(result == 0, $sformatf("relink of the idle circuit %0d to path 31 gave result %0d", slow, result));
+      circuit_path[slow] = 31;
+    end else if (what == "path write") begin
+      reg_write_expect(ENG_MASK, 64'hFF << 42, 0, "path write: MASK of the path field");
+      mask_shadow = 64'hFF << 42;
+      reg_write_expect(ENG_CIRCUIT + 16'(slow), 64'd31 << 42, 0, "path write: path 31 for the idle circuit 100");
+      circuit_path[slow] = 31;
+    end else begin
+      value = 64'd1 << 30;
+      for (int tries = 0; tries < 40 && value[30]; tries++)
+        reg_read(ENG_PATH + 16'd10, value);
+      check(!value[30], "path class: path 10 still linked after circuit 100 went idle");
+      reg_write_expect(ENG_MASK, MASK_PATH_CLASS, 0, "path class: MASK of the class field");
+      mask_shadow = MASK_PATH_CLASS;
+      reg_write_expect(ENG_PATH + 16'd10, 64'd0, 0, "path class: class 0 for the idle path 10");
+      path_class[10] = 0;
+    end
+    note($sformatf("%s: circuit %0d moved into class 0 with X %s", what, slow,
+                   waiting ? "still in an egress entry" : "already sent"));
+
+    // Queue Y behind the class 0 cells, then more class 0 cells
+    y = queue_cell(slow);
+    for (int i = 0; i < 100; i++)
+      void'(queue_cell(cbr));
+    last = cells.size() - 1;
+    mark(first, last, 1, 1'b0);
+    drain();
+    progress_on = 1'b0;
+    set_in_period(19.290);
+
+    // Check X before Y, with the order of every circuit checked by the egress monitor
+    check_cells_left(first, last, what);
+    if (cells[x].left > 0 && cells[y].left > 0) begin
+      note($sformatf("%s: X left at %0.3f us, Y at %0.3f us", what, cells[x].t_launch / 1000.0,
+                     cells[y].t_launch / 1000.0));
+      check(cells[x].t_launch < cells[y].t_launch,
+            $sformatf("%s: Y (cell %0d) of circuit %0d left at %0.3f us, before X (cell %0d) at %0.3f us", what, y,
+                      slow, cells[y].t_launch / 1000.0, x, cells[x].t_launch / 1000.0));
+    end
+    expect_chip_counters(what);
+    expect_engine_counters(first, last, 4'b0111, what);
+    expect_engine_idle(what, 4'b0111, 1'b1);
+    run_checks();
+  endtask
+
   // Register access through the ring
   static task run_ring();
     int status;
@@ -1562,8 +1842,22 @@
     cell_on_every_path("every path after a core soft reset");
   endtask
 
-  // Random traffic and settings
+  // Random traffic and settings, one round for each seed from +seed on
   static task run_random();
+    for (int round = 0; round < rounds; round++) begin
+      if (round == 0) begin
+        start_run();
+      end else begin
+        restart_chip();
+        void'($urandom((seed + round) * 7919 + test_name.len()));
+        note($sformatf("round %0d, seed %0d", round + 1, seed + round));
+      end
+      random_round();
+    end
+    print_cycles();
+  endtask
+
+  static task random_round();
     int circuits[$];
     int paths[4] = '{11, 12, 13, 14};
     int classes[4];
@@ -1571,7 +1865,6 @@
     int last;
     int result;
 
-    start_run();
     for (int p = 0; p < 4; p++) begin
       classes[p] = (p == 0) ? 0 : $urandom_range(3, 1);
       setup_path(paths[p], classes[p]);
@@ -1615,5 +1908,4 @@
     expect_engine_counters(first, last, 4'b1111, "random");
     expect_chip_counters("random");
     run_checks();
-    print_cycles();
   endtask
