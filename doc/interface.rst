@@ -214,7 +214,10 @@ out_clk is clk_core divided by 2. Every egress output changes only at the
 rising edge of out_clk, so you sample out_data, out_soc, out_valid and
 out_parity on the next rising edge of out_clk. out_valid is 1 for each word of
 a cell. out_soc is 1 with word 0. A cell is sent as 14 consecutive words with
-no gap, and at full rate cells follow each other with no gap. out_parity makes
+no gap, and at full rate cells follow each other with no gap. The one
+exception is a class 0 cell that is dequeued just as the previous cell ends
+while an older class 1 to 3 cell waits: it may follow after one idle out_clk
+cycle. out_parity makes
 the number of ones in out_data and out_parity odd, on every word. When
 out_valid is 0, out_data and out_soc are 0 and out_parity is 1.
 
