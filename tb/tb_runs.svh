@@ -279,6 +279,7 @@
     int measured;
     int over;
     int gaps;
+    int pauses;
     int last_out;
     int bin;
     int phase_hits[];
@@ -292,6 +293,8 @@
     realtime position;
     realtime bus_start;
     realtime bus_end;
+    realtime idle;
+    realtime pause_time;
 
     // Queue six class 1 cells, then hold in_clk so that the class 0 cell's
     // word 13 lands at the next point of a golden-ratio sweep across the
@@ -322,30 +325,39 @@
     set_in_period(19.290);
     check_cells_left(first, last, "busy bus");
 
-    // Check that each cell followed the one before it with no gap while class 1 held cells
+    // Check the gaps between cells while class 1 held cells
+    // Allow one idle out_clk cycle before a class 0 cell, because the egress
+    // holds its pick while it compares a newly loaded class 0 entry's circuit
+    // with the older class 1 to 3 entries.
+    pause_time = 2 * core_period;
     last_out = -1;
     gaps = 0;
+    pauses = 0;
     bus_start = 0.0;
     bus_end = 0.0;
     foreach (out_log[i]) begin
       if (out_log[i].cell_index < first || out_log[i].cell_index > last)
         continue;
-      if (last_out < 0) begin
+      if (last_out < 0)
         bus_start = out_log[i].t_launch;
-      end else if (out_log[i].t_launch - out_log[last_out].t_launch > cell_time + core_period / 2.0 &&
-                   still_waiting(1, -1, out_log[last_out].t_launch + cell_time, first, last)) begin
-        gaps++;
-        if (gaps <= 5)
-          error($sformatf("egress bus idle for %0.1f cycles before cell %0d (class %0d) while class 1 held cells",
-                          (out_log[i].t_launch - out_log[last_out].t_launch - cell_time) / core_period,
-                          out_log[i].cell_index, out_log[i].class_id));
+      idle = out_log[i].t_launch - bus_end;
+      if (last_out >= 0 && idle > core_period / 2.0 && still_waiting(1, -1, bus_end, first, last)) begin
+        if (out_log[i].class_id == 0 && idle > pause_time - core_period / 2.0 &&
+            idle <= pause_time + core_period / 2.0) begin
+          pauses++;
+        end else begin
+          gaps++;
+          if (gaps <= 5)
+            error($sformatf("egress bus idle for %0.1f cycles before cell %0d (class %0d) while class 1 held cells",
+                            idle / core_period, out_log[i].cell_index, out_log[i].class_id));
+        end
       end
       last_out = i;
       bus_end = out_log[i].t_launch + cell_time;
     end
     check(gaps == 0, $sformatf("egress bus idle %0d times under load", gaps));
-    note($sformatf("egress bus under load from %0.3f us to %0.3f us, %0d gaps", bus_start / 1000.0,
-                   bus_end / 1000.0, gaps));
+    note($sformatf("egress bus under load from %0.3f us to %0.3f us, %0d gaps, %0d pauses of one out_clk cycle",
+                   bus_start / 1000.0, bus_end / 1000.0, gaps, pauses));
 
     // Measure class 0 cells whose word 13 came after the last word of the class 0 cell before
     phase_hits = new[phase_bins];
