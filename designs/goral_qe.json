@@ -70,9 +70,9 @@
       "+test=purge",
       "+test=errors",
       "+test=priority",
+      "+test=order",
       "+test=ring",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +rounds=2"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_qe"

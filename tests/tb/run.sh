@@ -21,9 +21,9 @@ if [ ${#runs[@]} -eq 0 ]; then
     "+test=purge"
     "+test=errors"
     "+test=priority"
+    "+test=order"
     "+test=ring"
-    "+test=random +seed=1"
-    "+test=random +seed=2"
+    "+test=random +seed=1 +rounds=2"
   )
 fi
 
