@@ -153,9 +153,20 @@ Runs
        16 with word 13 placed 8 cycles before to 20 cycles after a ring
        frame's end, in 16 phase steps across one clk_core period, and 32 more
        between frames at 24 other phases.
+       Then a busy bus at 66 MHz: 400 cells on two class 1 circuits and two
+       class 0 circuits of their own paths, every seventh one class 0. Before
+       each class 0 cell in_clk is held so that its word 13 lands at the
+       next point of a golden-ratio sweep across the cell on the bus, which
+       covers every in_clk phase and every position in that cell.
      - Latency from the in_clk edge that samples word 13 to the clk_core edge
-       at which out_clk rises with word 0, at most 24 cycles for each cell.
-     - R8. Requirements, Targets (latency).
+       at which out_clk rises with word 0, at most 24 cycles for each cell on
+       the idle bus and at most 52 on the busy bus, where every class 0 cell
+       must find class 0 empty and all eight phase and seven position bins
+       must be reached. On the busy bus no gap while class 1 cells wait,
+       except one idle out_clk cycle before a class 0 cell. Every cell
+       leaves, and CELLS_IN, CELLS_OUT, NO_BUFFER_DROPS and ACCEPT_COUNT[0]
+       and [1] agree.
+     - R8, R19. Requirements, Targets (latency).
    * - ``test=reset_chip``
      - Nine chip resets of 200 ns during traffic at 66 MHz, asserted 0 to 4.2
        cycles after a word 13 is sampled. After the first six releases, a
@@ -296,8 +307,21 @@ Runs
        every class copy from its own path.
      - Interface, Register ring and Registers (unlisted addresses).
        Queueing, the class of each path.
-   * - ``test=random +seed=1``, ``+seed=2``
-     - Six circuits on four paths of random class, random limits 2 to 24,
+   * - ``test=order``
+     - Three parts at 66 MHz, each after rst_n, with G 700, 100, 100, 0, S
+       124, path 10 in class 1, path 20 in class 2 and paths 30 and 31 in
+       class 0. 60 cells of circuit 200 (path 20), one cell X of circuit 100
+       (path 10) and 500 cells of circuit 300 (path 30). Once circuit 100
+       reads as unlinked and 112 cycles more have passed, it moves into
+       class 0: by RELINK to path 31, by a masked write of its path field to
+       path 31, or by a write of class 0 to the unlinked path 10. Then its
+       next cell Y and 100 more cells of circuit 300.
+     - X leaves before Y in each part. Every cell leaves once and in order,
+       the counters agree, and the engine is idle afterwards.
+     - R17. Interface, Order of cells.
+   * - ``test=random +seed=1 +rounds=2``
+     - Two rounds with rst_n between them, each with six circuits on four
+       paths of random class, random limits 2 to 24,
        random G, C, S and weights, six blocks of 50 cells at a random in_clk
        period of 15 to 18 ns with random gaps and noise on idle words. A G
        and a depth limit change under traffic.
@@ -321,7 +345,7 @@ Figures
      - ``test=workload``
      - at least 3.70
    * - ``FIGURE cbr_latency_cycles``
-     - ``test=latency``
+     - ``test=latency``, the worst of the idle and the busy bus
      - at most 24
    * - ``FIGURE cycles``
      - every run
@@ -359,10 +383,13 @@ These points rest on a reading of the interface, or are not covered:
 - Admission is checked only for the cells that the timing bounds decide. In
   ``test=pools`` about a quarter of the cells are decided, since the queues
   stay at their limits.
-- Cell order across a relink to another class while cells wait in egress
-  entries is not tested. Every relink is made with the circuit drained.
-- The latency is measured only for cells that find class 0 empty and no cell
-  on the bus, and with no purged circuit ahead.
+- The latency is measured only for cells that find class 0 empty, and with
+  no purged circuit ahead. A class 0 cell held behind an earlier cell of its
+  own circuit is checked for order in ``test=order``, not for latency.
+- The idle out_clk cycle allowed before a class 0 cell on the busy bus is
+  checked only for its length and the class of the next cell. The bench
+  cannot see whether that cell was loaded as the previous cell ended. The
+  busy-bus run reaches it once.
 - A class list is changed under a backlogged class 0 only when a path joins
   a list of classes 1 to 3. A dequeue of classes 1 to 3 that moves its
   list's head while class 0 holds cells needs a class 0 cell to be enqueued
@@ -373,7 +400,8 @@ These points rest on a reading of the interface, or are not covered:
 Results
 -------
 
-The last runs of ``tests/tb/run.sh`` on the RTL with LINE_ENTRIES 4:
+The last runs of ``tests/tb/run.sh`` on the RTL with LINE_ENTRIES 4, at
+commit efe8937:
 
 .. list-table::
    :header-rows: 1
@@ -388,8 +416,8 @@ The last runs of ``tests/tb/run.sh`` on the RTL with LINE_ENTRIES 4:
      - ingress 3.7029, egress 3.7029 cells per us
    * - ``test=latency``
      - pass
-     - 29,382
-     - 20 cycles
+     - 52,026
+     - 46 cycles (20 on the idle bus)
    * - ``test=reset_chip``
      - pass
      - 73,628
@@ -418,26 +446,23 @@ The last runs of ``tests/tb/run.sh`` on the RTL with LINE_ENTRIES 4:
      - pass
      - 46,225
      -
+   * - ``test=order``
+     - pass
+     - 146,886
+     -
    * - ``test=ring``
      - pass
      - 204,787
      -
-   * - ``test=random +seed=1``
+   * - ``test=random +seed=1 +rounds=2``
      - pass
-     - 48,351
-     -
-   * - ``test=random +seed=2``
-     - pass
-     - 46,733
+     - 96,650
      -
 
-These runs used the testbench with the parts added for the second mutant
-draw (see Mutants). The twelve runs took 11.8 s of wall time one after
-another, after a 14 s build, on a machine shared with other jobs, and
-858,000 clk_core cycles. Most of it is ring traffic, at 7.3 us a frame.
-``test=ring`` alone takes 2.8 s, mostly for its 512 configuration frames,
-and ``test=pools`` 1.6 s, of which the 1,300 cells that use every buffer
-line again take 50,000 cycles.
+The twelve runs took 16.9 s of wall time one after another, beside a layout
+build, and 1,029,000
+clk_core cycles. Most of it is ring traffic, at 7.3 us a frame.
+``test=ring`` alone takes 3.8 s, mostly for its 512 configuration frames.
 
 Mutants
 -------
