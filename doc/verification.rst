@@ -460,8 +460,8 @@ commit efe8937:
      -
 
 The twelve runs took 16.9 s of wall time one after another, beside a layout
-build, and 1,029,000
-clk_core cycles. Most of it is ring traffic, at 7.3 us a frame.
+build, and 1,029,000 clk_core cycles. Most of it is ring traffic, at 7.3 us
+a frame.
 ``test=ring`` alone takes 3.8 s, mostly for its 512 configuration frames.
 
 Mutants
