@@ -71,37 +71,37 @@ by at most one flop. The longest chain sets the shift time of one load, one
    * - 0
      - in_data[0]
      - out_data[0]
-     - 863
+     - 864
      - 0
      - clk_core
    * - 1
      - in_data[1]
      - out_data[1]
-     - 862
+     - 865
      - 0
      - clk_core
    * - 2
      - in_data[2]
      - out_data[2]
-     - 863
+     - 864
      - 1
      - clk_core, ring_clk
    * - 3
      - in_data[3]
      - out_data[3]
-     - 863
+     - 864
      - 1
      - clk_core, ring_clk
    * - 4
      - in_data[4]
      - out_data[4]
-     - 862
+     - 865
      - 1
      - clk_core, ring_clk
    * - 5
      - in_data[5]
      - out_data[5]
-     - 863
+     - 864
      - 2
      - in_clk, clk_core, ring_clk
    * - 6
@@ -119,11 +119,11 @@ by at most one flop. The longest chain sets the shift time of one load, one
    * - All
      -
      -
-     - 7,243
+     - 7,253
      - 5
      -
 
-The figures are those that stitching made at both levels in the eleventh
+The figures are those that stitching made at both levels in the twelfth
 clean build. Stitching writes the order of every chain to ``scan_chains.tsv``
 in the level's report folder, and keeps the table above in the database as
 the block property ``scan_chains``.
@@ -212,10 +212,10 @@ of the netlists. The last line says ``scan shift: PASS`` or
 
 .. code-block:: text
 
-   scan shift: chain 5 (in_data[5] to out_data[5]): length 863, as stitched
+   scan shift: chain 5 (in_data[5] to out_data[5]): length 864, as stitched
    scan shift: chain 6 (in_data[6] to out_data[6]): length 1034, as stitched
    scan shift: chain 7 (in_data[7] to out_data[7]): length 1033, as stitched
-   scan shift: PASS: 8 chains of goral_chip shift 7243 flops, lengths 863, 862, 863, 863, 862, 863, 1034, 1033
+   scan shift: PASS: 8 chains of goral_chip shift 7253 flops, lengths 864, 865, 864, 864, 865, 864, 1034, 1033
 
 The simulation has no delays, so it shows the connections and the order of
 every chain but not their timing. Hold on the shift paths, across the lockup

@@ -288,32 +288,32 @@ ring_clk are unused. Leaving scan mode needs a chip reset.
    * - 0
      - in_data[0]
      - out_data[0]
-     - 863
+     - 864
      - 0
    * - 1
      - in_data[1]
      - out_data[1]
-     - 862
+     - 865
      - 0
    * - 2
      - in_data[2]
      - out_data[2]
-     - 863
+     - 864
      - 1
    * - 3
      - in_data[3]
      - out_data[3]
-     - 863
+     - 864
      - 1
    * - 4
      - in_data[4]
      - out_data[4]
-     - 862
+     - 865
      - 1
    * - 5
      - in_data[5]
      - out_data[5]
-     - 863
+     - 864
      - 2
    * - 6
      - in_data[6]

@@ -208,8 +208,8 @@ on goral_chip and `--only lock,design` on goral_qe, the goral_qe flow through
 global placement with its gates (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies), the floorplan and scan
 check with its bad-input cases, goral_chip's synthesis, and `signoff run
---early` on both levels. It took 8 minutes (478 s) on a clean clone of commit
-e7f7a62, with an empty HOME, with nothing else running.
+--early` on both levels. It took 7 min 37 s on a clean clone of commit
+40734ce, with an empty HOME, beside a layout build.
 
 Full build and sign-off, from a clean checkout (4 h 05 min on this machine
 at commit a5d8f0c and 4 h 06 min at commit 5204511, with goral_qe's
@@ -249,6 +249,15 @@ loaded from the egress's next select, with the same cycle timing. The
 chip bench, coverage and mutant checks pass unchanged, and goral_chip
 synthesizes to 17,001 standard cells (1,033 ABC buffers).
 
+A second change followed, for a failing test. The egress let a circuit's
+next cell, once the circuit or its path had moved into class 0, leave
+ahead of the circuit's last class 1 to 3 cell still in an egress entry
+(test=order, written to fail on it). Commit 7700da4 gives each egress
+entry its circuit, from word 0 in slice 0, and lets an older class 1 to 3
+entry of the same circuit go in place of the class 0 cell. goral_chip
+synthesizes to 17,487 standard cells (1,316 ABC buffers) in the twelfth
+clean build.
+
 | Level | Standard cells after synthesis | Of them ABC buffers |
 |---|---|---|
 | goral_chip (without pads, SRAMs and goral_qe) | 16,931 | 1,038 |
@@ -273,7 +282,7 @@ chip to 55.4% in the repair pass (55.3% in the close-out pass).
 | tests/unit | unit tests of goral_qe, the control ring and the chip datapath |
 | constraints | SDC of both levels in the func and scan modes |
 | flow | the Tcl flow library and the per-level setup, floorplan, power grid, clock and ECO scripts |
-| scripts | the project's own checks (signoff/), the scan shift simulation, the hand-off views and pad list (views/), full-load power (power/), area by stage (area/), the wire-model fit (wire_model/) and the database order dump of the repeatability record (repeat/) |
+| scripts | the project's own checks (signoff/), the scan shift simulation, the hand-off views and pad list (views/), full-load power (power/), area by stage (area/), the wire-model fit (wire_model/), the database order dump of the repeatability record (repeat/) and the antenna probes of goral_qe's inputs (antenna/), the last two outside the build and CI |
 | signoff | sign-off configurations, the locked limits and the pending list |
 | doc | the specification (plan.rst and the files it includes), the interface, the design review, the model, the test plan, the sign-off guide, the pad list and the integration notes |
 | runs | the table of runs and a record of each run that decided something |
