@@ -20,7 +20,7 @@ from ``CHIP_VARIANT`` and ``QE_VARIANT``, as the other flow targets do:
 
 .. code-block:: sh
 
-   make views CHIP_VARIANT=eco2 QE_VARIANT=base
+   make views CHIP_VARIANT=base QE_VARIANT=base
 
 Parasitics are copied from each level's last sign-off run (build/signoff/
 goral_chip and build/signoff/goral_qe, or ``CHIP_SIGNOFF_OUT`` and
@@ -277,7 +277,7 @@ test and rst_n at 1, because in scan mode rst_n resets every flop directly.
 scan_en at 1 shifts. clk_core is the shift clock at 25 MHz, and in_clk and
 ring_clk are unused. Leaving scan mode needs a chip reset.
 
-.. list-table:: Chains in goral_chip eco2 and goral_qe base
+.. list-table:: Chains in goral_chip and goral_qe, twelfth clean build
    :header-rows: 1
 
    * - Chain
@@ -327,9 +327,9 @@ ring_clk are unused. Leaving scan mode needs a chip reset.
      - 0
 
 The lengths of chains 0 to 5 are the ``scan_chains`` property of the chip's
-eco2 database, and those of chains 6 and 7, which run through goral_qe, are
-the ones that the scan shift simulation measured on the final netlists of
-the last own-checks run. The lockup latches are transparent and add no
+final database, and those of chains 6 and 7, which run through goral_qe, are
+the ones that the scan shift simulation measured on the final netlists, both
+in the twelfth clean build (runs/clean_build_12.rst). The lockup latches are transparent and add no
 cycle. A full load takes one 40 ns cycle for each flop of the longest chain.
 
 Drive every tester input, the chain inputs included, within 8.0 ns after
