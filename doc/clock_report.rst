@@ -1,6 +1,6 @@
 .. Written by scripts/signoff/clock_report.py, do not edit.
 
-These tables were written by ``clock_report.py`` from goral_chip variant base (sign-off run goral_chip of 2026-12-27 07:56) and goral_qe variant base (sign-off run goral_qe of 2026-12-27 04:47) at commit a5d8f0ca315f with uncommitted changes, with extracted parasitics. Insertion is counted from the clk_core pad. The effective arrival of an SRAM adds its internal clock delay. goral_qe's registers and SRAMs take their arrivals from a flat session of both levels' netlists and extracted parasitics. The out_clk divider is tapped early by design and counts for insertion; the window holds the out_clk pad input in its place. The limits are 3.5 ns of insertion and a 0.6 ns window.
+These tables were written by ``clock_report.py`` from goral_chip variant base (sign-off run goral_chip of 2026-12-28 04:12) and goral_qe variant base (sign-off run goral_qe of 2026-12-27 23:56) at commit c4e6d63a6071 with uncommitted changes, with extracted parasitics. Insertion is counted from the clk_core pad. The effective arrival of an SRAM adds its internal clock delay. goral_qe's registers and SRAMs take their arrivals from a flat session of both levels' netlists and extracted parasitics. The out_clk divider is tapped early by design and counts for insertion; the window holds the out_clk pad input in its place. The limits are 3.5 ns of insertion and a 0.6 ns window.
 
 .. list-table:: clk_core sinks at slow_1p08V_125C (ns)
    :header-rows: 1
@@ -15,222 +15,222 @@ These tables were written by ``clock_report.py`` from goral_chip variant base (s
      - Result
    * - buffer control
      - 28
-     - 3.014
-     - 3.110
-     - 3.014
-     - 3.110
-     - 0.096
+     - 2.947
+     - 2.983
+     - 2.947
+     - 2.983
+     - 0.036
      - pass
    * - clock and reset
      - 9
-     - 2.972
-     - 3.028
-     - 2.972
-     - 3.028
-     - 0.056
+     - 2.839
+     - 2.888
+     - 2.839
+     - 2.888
+     - 0.049
      - pass
    * - control ring
      - 438
-     - 2.893
-     - 2.960
-     - 2.893
-     - 2.960
-     - 0.067
+     - 2.752
+     - 3.038
+     - 2.752
+     - 3.038
+     - 0.286
      - pass
    * - egress
-     - 125
-     - 2.953
-     - 3.120
-     - 2.953
-     - 3.120
-     - 0.167
+     - 135
+     - 2.903
+     - 2.947
+     - 2.903
+     - 2.947
+     - 0.044
      - pass
    * - ingress
      - 167
-     - 2.967
-     - 3.032
-     - 2.967
-     - 3.032
-     - 0.065
+     - 2.831
+     - 2.927
+     - 2.831
+     - 2.927
+     - 0.096
      - pass
    * - line slice 0
      - 552
-     - 2.845
-     - 3.158
-     - 2.845
-     - 3.158
-     - 0.314
+     - 2.826
+     - 2.975
+     - 2.826
+     - 2.975
+     - 0.150
      - pass
    * - line slice 1
      - 552
-     - 2.828
-     - 3.034
-     - 2.828
-     - 3.034
-     - 0.206
+     - 2.816
+     - 2.965
+     - 2.816
+     - 2.965
+     - 0.148
      - pass
    * - line slice 2
      - 552
-     - 2.841
-     - 3.112
-     - 2.841
-     - 3.112
-     - 0.271
+     - 2.828
+     - 2.950
+     - 2.828
+     - 2.950
+     - 0.123
      - pass
    * - line slice 3
      - 552
-     - 2.893
-     - 3.120
-     - 2.893
-     - 3.120
-     - 0.227
+     - 2.826
+     - 3.021
+     - 2.826
+     - 3.021
+     - 0.195
      - pass
    * - line slice 4
      - 552
-     - 2.928
-     - 3.094
-     - 2.928
-     - 3.094
-     - 0.166
+     - 2.892
+     - 3.123
+     - 2.892
+     - 3.123
+     - 0.230
      - pass
    * - line slice 5
      - 552
-     - 2.957
-     - 3.086
-     - 2.957
-     - 3.086
-     - 0.129
+     - 2.906
+     - 3.027
+     - 2.906
+     - 3.027
+     - 0.121
      - pass
    * - line slice 6
      - 552
-     - 2.982
-     - 3.068
-     - 2.982
-     - 3.068
-     - 0.087
+     - 2.876
+     - 3.005
+     - 2.876
+     - 3.005
+     - 0.128
      - pass
    * - out_clk divider
      - 1
-     - 2.189
-     - 2.189
-     - 2.189
-     - 2.189
+     - 2.030
+     - 2.030
+     - 2.030
+     - 2.030
      -
      - pass
    * - out_clk pad
      - 1
-     - 2.769
-     - 2.769
-     - 2.769
-     - 2.769
+     - 2.632
+     - 2.632
+     - 2.632
+     - 2.632
      - 0.000
      - pass
    * - scan lockup latches
      - 4
-     - 2.907
-     - 2.950
-     - 2.907
-     - 2.950
-     - 0.042
+     - 2.767
+     - 2.779
+     - 2.767
+     - 2.779
+     - 0.012
      - pass
    * - goral_qe clock pin
      - 1
-     - 1.997
-     - 1.997
-     - 1.997
-     - 1.997
+     - 2.022
+     - 2.022
+     - 2.022
+     - 2.022
      -
      - pass
    * - goral_qe registers
      - 2067
-     - 2.889
-     - 2.947
-     - 2.889
-     - 2.947
+     - 2.903
+     - 2.962
+     - 2.903
+     - 2.962
      - 0.059
      - pass
    * - SRAM g_slice[0].u_slice/u_sram/u_macro
      - 1
-     - 2.075
-     - 2.075
-     - 2.924
-     - 2.924
+     - 2.021
+     - 2.021
+     - 2.870
+     - 2.870
      - 0.000
      - pass
    * - SRAM g_slice[1].u_slice/u_sram/u_macro
      - 1
-     - 2.038
-     - 2.038
-     - 2.887
-     - 2.887
+     - 1.927
+     - 1.927
+     - 2.775
+     - 2.775
      - 0.000
      - pass
    * - SRAM g_slice[2].u_slice/u_sram/u_macro
      - 1
-     - 2.073
-     - 2.073
-     - 2.922
-     - 2.922
+     - 1.973
+     - 1.973
+     - 2.822
+     - 2.822
      - 0.000
      - pass
    * - SRAM g_slice[3].u_slice/u_sram/u_macro
      - 1
-     - 2.104
-     - 2.104
-     - 2.953
-     - 2.953
+     - 2.140
+     - 2.140
+     - 2.989
+     - 2.989
      - 0.000
      - pass
    * - SRAM g_slice[4].u_slice/u_sram/u_macro
      - 1
-     - 2.165
-     - 2.165
-     - 3.014
-     - 3.014
+     - 2.068
+     - 2.068
+     - 2.917
+     - 2.917
      - 0.000
      - pass
    * - SRAM g_slice[5].u_slice/u_sram/u_macro
      - 1
-     - 2.093
-     - 2.093
-     - 2.942
-     - 2.942
+     - 2.094
+     - 2.094
+     - 2.943
+     - 2.943
      - 0.000
      - pass
    * - SRAM g_slice[6].u_slice/u_sram/u_macro
      - 1
-     - 2.061
-     - 2.061
-     - 2.910
-     - 2.910
+     - 2.079
+     - 2.079
+     - 2.928
+     - 2.928
      - 0.000
      - pass
    * - SRAM u_qe/u_circuit_ram/u_macro
      - 1
-     - 2.389
-     - 2.389
-     - 3.238
-     - 3.238
+     - 2.406
+     - 2.406
+     - 3.254
+     - 3.254
      - 0.000
      - pass
    * - SRAM u_qe/u_link_ram/u_macro
      - 1
-     - 2.222
-     - 2.222
-     - 3.071
-     - 3.071
+     - 2.239
+     - 2.239
+     - 3.088
+     - 3.088
      - 0.000
      - pass
    * - SRAM u_qe/u_path_ram/u_macro
      - 1
-     - 2.209
-     - 2.209
-     - 3.058
-     - 3.058
+     - 2.226
+     - 2.226
+     - 3.075
+     - 3.075
      - 0.000
      - pass
 
-At slow_1p08V_125C the effective arrivals span 2.769 to 3.238 ns, a window of 0.468 ns (within the 0.6 ns limit), from u_pad_e10_out_clk/c2p to u_qe/u_circuit_ram/u_macro/A_CLK. goral_qe's clock pin is reached at 1.997 ns. The out_clk divider's own clock pin, tapped early, is reached at 2.189 ns; counted as a flop it would make the window 1.049 ns.
+At slow_1p08V_125C the effective arrivals span 2.632 to 3.254 ns, a window of 0.622 ns (over the 0.6 ns limit), from u_pad_e10_out_clk/c2p to u_qe/u_circuit_ram/u_macro/A_CLK. goral_qe's clock pin is reached at 2.022 ns. The out_clk divider's own clock pin, tapped early, is reached at 2.030 ns; counted as a flop it would make the window 1.224 ns.
 
 .. list-table:: clk_core sinks at fast_1p32V_m40C (ns)
    :header-rows: 1
@@ -245,220 +245,220 @@ At slow_1p08V_125C the effective arrivals span 2.769 to 3.238 ns, a window of 0.
      - Result
    * - buffer control
      - 28
-     - 1.314
-     - 1.362
-     - 1.314
-     - 1.362
-     - 0.048
+     - 1.304
+     - 1.330
+     - 1.304
+     - 1.330
+     - 0.026
      - pass
    * - clock and reset
      - 9
-     - 1.276
-     - 1.316
-     - 1.276
-     - 1.316
-     - 0.040
+     - 1.218
+     - 1.257
+     - 1.218
+     - 1.257
+     - 0.039
      - pass
    * - control ring
      - 438
-     - 1.246
-     - 1.289
-     - 1.246
-     - 1.289
-     - 0.043
+     - 1.189
+     - 1.357
+     - 1.189
+     - 1.357
+     - 0.169
      - pass
    * - egress
-     - 125
-     - 1.282
-     - 1.371
-     - 1.282
-     - 1.371
-     - 0.089
+     - 135
+     - 1.270
+     - 1.294
+     - 1.270
+     - 1.294
+     - 0.024
      - pass
    * - ingress
      - 167
-     - 1.253
-     - 1.319
-     - 1.253
-     - 1.319
-     - 0.066
+     - 1.206
+     - 1.299
+     - 1.206
+     - 1.299
+     - 0.093
      - pass
    * - line slice 0
      - 552
-     - 1.229
-     - 1.454
-     - 1.229
-     - 1.454
-     - 0.225
+     - 1.212
+     - 1.306
+     - 1.212
+     - 1.306
+     - 0.094
      - pass
    * - line slice 1
      - 552
-     - 1.218
-     - 1.328
-     - 1.218
-     - 1.328
-     - 0.110
+     - 1.226
+     - 1.296
+     - 1.226
+     - 1.296
+     - 0.070
      - pass
    * - line slice 2
      - 552
-     - 1.226
-     - 1.388
-     - 1.226
-     - 1.388
-     - 0.162
+     - 1.216
+     - 1.310
+     - 1.216
+     - 1.310
+     - 0.094
      - pass
    * - line slice 3
      - 552
-     - 1.244
-     - 1.401
-     - 1.244
-     - 1.401
-     - 0.157
+     - 1.224
+     - 1.334
+     - 1.224
+     - 1.334
+     - 0.111
      - pass
    * - line slice 4
      - 552
-     - 1.273
-     - 1.348
-     - 1.273
-     - 1.348
-     - 0.076
+     - 1.263
+     - 1.447
+     - 1.263
+     - 1.447
+     - 0.184
      - pass
    * - line slice 5
      - 552
-     - 1.294
-     - 1.352
-     - 1.294
-     - 1.352
-     - 0.058
+     - 1.272
+     - 1.338
+     - 1.272
+     - 1.338
+     - 0.066
      - pass
    * - line slice 6
      - 552
-     - 1.300
-     - 1.339
-     - 1.300
-     - 1.339
-     - 0.039
+     - 1.270
+     - 1.321
+     - 1.270
+     - 1.321
+     - 0.052
      - pass
    * - out_clk divider
      - 1
-     - 0.974
-     - 0.974
-     - 0.974
-     - 0.974
+     - 0.914
+     - 0.914
+     - 0.914
+     - 0.914
      -
      - pass
    * - out_clk pad
      - 1
-     - 1.220
-     - 1.220
-     - 1.220
-     - 1.220
+     - 1.162
+     - 1.162
+     - 1.162
+     - 1.162
      - 0.000
      - pass
    * - scan lockup latches
      - 4
-     - 1.254
-     - 1.286
-     - 1.254
-     - 1.286
-     - 0.032
+     - 1.197
+     - 1.210
+     - 1.197
+     - 1.210
+     - 0.013
      - pass
    * - goral_qe clock pin
      - 1
-     - 0.881
-     - 0.881
-     - 0.881
-     - 0.881
+     - 0.891
+     - 0.891
+     - 0.891
+     - 0.891
      -
      - pass
    * - goral_qe registers
      - 2067
-     - 1.288
-     - 1.338
-     - 1.288
-     - 1.338
+     - 1.290
+     - 1.341
+     - 1.290
+     - 1.341
      - 0.050
      - pass
    * - SRAM g_slice[0].u_slice/u_sram/u_macro
      - 1
-     - 0.866
-     - 0.866
-     - 1.207
-     - 1.207
+     - 0.840
+     - 0.840
+     - 1.181
+     - 1.181
      - 0.000
      - pass
    * - SRAM g_slice[1].u_slice/u_sram/u_macro
      - 1
-     - 0.846
-     - 0.846
-     - 1.187
-     - 1.187
+     - 0.801
+     - 0.801
+     - 1.142
+     - 1.142
      - 0.000
      - pass
    * - SRAM g_slice[2].u_slice/u_sram/u_macro
      - 1
-     - 0.867
-     - 0.867
-     - 1.208
-     - 1.208
+     - 0.825
+     - 0.825
+     - 1.166
+     - 1.166
      - 0.000
      - pass
    * - SRAM g_slice[3].u_slice/u_sram/u_macro
      - 1
-     - 0.876
-     - 0.876
-     - 1.218
-     - 1.218
+     - 0.891
+     - 0.891
+     - 1.232
+     - 1.232
      - 0.000
      - pass
    * - SRAM g_slice[4].u_slice/u_sram/u_macro
      - 1
-     - 0.936
-     - 0.936
-     - 1.277
-     - 1.277
+     - 0.903
+     - 0.903
+     - 1.244
+     - 1.244
      - 0.000
      - pass
    * - SRAM g_slice[5].u_slice/u_sram/u_macro
      - 1
-     - 0.906
-     - 0.906
-     - 1.247
-     - 1.247
+     - 0.911
+     - 0.911
+     - 1.252
+     - 1.252
      - 0.000
      - pass
    * - SRAM g_slice[6].u_slice/u_sram/u_macro
      - 1
-     - 0.891
-     - 0.891
-     - 1.232
-     - 1.232
+     - 0.907
+     - 0.907
+     - 1.248
+     - 1.248
      - 0.000
      - pass
    * - SRAM u_qe/u_circuit_ram/u_macro
      - 1
-     - 1.060
-     - 1.060
-     - 1.401
-     - 1.401
+     - 1.062
+     - 1.062
+     - 1.403
+     - 1.403
      - 0.000
      - pass
    * - SRAM u_qe/u_link_ram/u_macro
      - 1
-     - 0.980
-     - 0.980
-     - 1.321
-     - 1.321
+     - 0.983
+     - 0.983
+     - 1.324
+     - 1.324
      - 0.000
      - pass
    * - SRAM u_qe/u_path_ram/u_macro
      - 1
-     - 0.975
-     - 0.975
-     - 1.316
-     - 1.316
+     - 0.978
+     - 0.978
+     - 1.319
+     - 1.319
      - 0.000
      - pass
 
-At fast_1p32V_m40C the effective arrivals span 1.187 to 1.454 ns, a window of 0.267 ns (within the 0.6 ns limit), from g_slice[1].u_slice/u_sram/u_macro/A_CLK to g_slice[0].u_slice/g_ingress[2].g_word[0].word_q[7]$_DFF_P_/CLK. goral_qe's clock pin is reached at 0.881 ns. The out_clk divider's own clock pin, tapped early, is reached at 0.974 ns; counted as a flop it would make the window 0.480 ns.
+At fast_1p32V_m40C the effective arrivals span 1.142 to 1.447 ns, a window of 0.305 ns (within the 0.6 ns limit), from g_slice[1].u_slice/u_sram/u_macro/A_CLK to g_slice[4].u_slice/g_ingress[0].g_word[0].word_q[30]$_DFF_P_/CLK. goral_qe's clock pin is reached at 0.891 ns. The out_clk divider's own clock pin, tapped early, is reached at 0.914 ns; counted as a flop it would make the window 0.533 ns.
 

@@ -222,12 +222,12 @@ each check is in the README and in runs/.
      - A chip wire that lands on a goral_qe input pin charges the gate behind
        it, which the chip's antenna repair cannot see through an abstract
        without antenna values. goral_qe's own input diode protects it only
-       where the router joins the diode below the chip wire's layer. One
-       rebuild put ctl_wdata[53]'s hold gate at a cumulative ratio of 206.1
-       against the limit of 200.
+       where the router joins the diode below the chip wire's layer, which
+       it does for 64 of goral_qe's 109 inputs in the twelfth clean build.
      - medium
      - goral_qe's abstract gives each input pin the area of the gates behind
        it, less the share of the limit that goral_qe's own wire takes, so
        the chip's antenna repair protects every input layer by layer.
      - Sign-off's antenna check and the project's per-layer antenna check
-       on the twelfth clean build's chip GDS.
+       on the twelfth clean build's chip GDS. Sign-off's check still finds
+       20 nets into goral_qe's inputs over the rule, listed as open.

@@ -649,3 +649,13 @@ of each run is beside this table.
      - 0
      - 0 markers, LVS pass
      - 616,181
+   * - clean_build_12
+     - 7700da4 (layout), c4e6d63 (testbench, documents and pending list at the sign-offs)
+     - both
+     - make signoff: goral_qe SIGNOFF PASS, 28 passed; goral_chip SIGNOFF OPEN, 25 passed, open gatesim, power, ir (the command's faults), antenna and goals; in_clk at 15.150 ns
+     - +0.038
+     - 0.000
+     - +0.007 fast (scan), +0.077 fast (func)
+     - 0
+     - 0 markers, LVS pass
+     - 620,732

@@ -10,119 +10,119 @@ admits or discards each cell against its pools, and schedules the egress.
 The core clock is 103.68 MHz, and each bus carries 3.70 million cells per
 second.
 
-![Routed goral_chip of the eleventh clean build](runs/clean_build_11.png)
+![Routed goral_chip of the twelfth clean build](runs/clean_build_12.png)
 
-The picture shows goral_chip as routed in the eleventh clean build
-(runs/clean_build_11.rst): the seven line-slice SRAMs in three rows,
+The picture shows goral_chip as routed in the twelfth clean build
+(runs/clean_build_12.rst): the seven line-slice SRAMs in three rows,
 goral_qe in the north-east, and the 96 pads.
 
 ## Status
 
-The design is not signed off: goral_chip's sign-off leaves three checks
-open on faults of the sign-off command itself, each with a stand-in that
-passes. Every other item of the specification is closed. The figures
-below come from the eleventh clean build, `make signoff` on a clean
-checkout of commit a5d8f0c (runs/clean_build_11.rst, 4 h 05 min), unless a
-row names another run:
+The design is not signed off. goral_qe signs off. goral_chip's sign-off is
+OPEN: three rows wait on faults of the sign-off command, and two are misses
+of the design, both in signoff/pending. The figures below come from the
+twelfth clean build, `make signoff` on a clean checkout of commit 7700da4,
+moved forward to c4e6d63 before the sign-offs, with commits that change no
+file the flows read (runs/clean_build_12.rst, 5 h 09 min), unless a row names
+another run:
 
-- goral_qe: SIGNOFF PASS, 28 checks passed, as in the third to tenth
-  clean builds; with `--release` on this build (release 1.3,
-  runs/release_1_3.rst), SIGNOFF PASS, 29 passed.
-- goral_chip: SIGNOFF OPEN, 27 checks passed; open gatesim, power and ir on
-  faults of the command, each with its stand-in below. Setup and hold in
-  both modes at every corner, clock-pin slew (76 ps at the typical corner),
-  the electrical limits, the power grid, DRC (0 markers), LVS and levels
-  pass. `--release` on this build (release 1.3) gave SIGNOFF FAIL, 28
-  passed, failed only those three rows, which the release bars count as
-  failures.
-- The project's own checks: all twelve passed inside the make, the area
-  report (fixed in d27c024 after the tenth build) and the per-layer
-  antenna check on the chip's GDS (0 gates over a rule) among them.
+- goral_qe: SIGNOFF PASS, 28 passed, as in the third to eleventh clean
+  builds.
+- goral_chip: SIGNOFF OPEN, 25 passed; open gatesim, power and ir (faults of
+  the command, each with its stand-in below), antenna and goals. Setup and
+  hold in both modes at every corner pass with in_clk timed at 66 MHz, as do
+  clock-pin slew (105 ps at the typical corner), the electrical limits, the
+  power grid, DRC (0 markers), LVS and levels.
+- The CBR latency misses 24 cycles under load. A class 0 cell that finds
+  class 0 empty waits for the cell on the egress bus, which is sent as 14
+  consecutive words and never cut. With the egress bus idle the worst is
+  20 cycles on the RTL; with it busy, 46 cycles (test=latency). The latency
+  goal and the project's latency script read 46 and fail, as listed.
+- Antennas at goral_qe's inputs: goral_qe's abstract now gives its input
+  gate areas, so the chip's check sees the gates behind those pins. After
+  the flow's repair, 20 nets into goral_qe's inputs stay over Ant.b in
+  check_antennas. The boundary diodes are placed before the repair that
+  buffers these nets, and 13 of the 109 inputs end with no diode on their
+  net (runs/clean_build_12.rst, Antennas). The project's per-layer check of
+  the chip's GDS finds 2 gates over Ant.b: goral_qe's hold gate at
+  ctl_wdata[53], ratio 258.9, and a chip scan input on ctl_wdata[6], 200.4.
+  The protection asked for is therefore not reached in this layout.
+- The project's own checks: nine of twelve passed (hold buffers,
+  utilization, four-state run, gate-level runs, scan netlists and shift,
+  power, area report, flat timing). The latency script fails on the busy-bus
+  figure (48 cycles at the slow corner), antenna_strict on the two gates
+  above, and the clock report on the window at the slow corner, 0.622 ns
+  against 0.6 ns (from the out_clk pad input to goral_qe's circuit SRAM).
+  All three are listed in signoff/pending.
 
 The make's summary therefore reads NOT SIGNED OFF and the make exits with
-an error: it counts only SIGNOFF PASS, and goral_chip's verdict is OPEN.
-The three open rows wait on the command (see the faults below): the
-gate-level fault goes away only when the line slices' clock gates are
-rewritten as register enables, which would remove the entry clock gates
-of the specification's line slices section, so the design keeps them.
+an error.
 
-Closed on the clean build: setup and hold in both modes at every corner,
-clock insertion and window at both corners, clock-pin slew, the
-electrical limits, placement, routing, DRC, LVS, antennas (sign-off's
-check and the per-layer check), extraction, crossings, the power grid,
-utilization of the placed chip, latency and the hold-buffer area. Open, in
-signoff/pending: the three faults of the sign-off command below, each with
-its stand-in.
-
-The eleventh build ran the tenth build's design files, so it also shows
-how far the flow repeats itself: goral_qe came out equal byte for byte,
-and goral_chip's placement and global route equal in their DEF, but
-goral_chip's routed figures differ, from the order in which its tree
-stage files the buffers (runs/clean_build_11.rst, Repeatability).
+Closed on the clean build: setup and hold in both modes at every corner
+(in_clk at 15.150 ns), clock insertion at both corners and the window at the fast corner, clock-pin
+slew, the electrical limits, placement, routing, DRC, LVS, extraction,
+crossings, the power grid, utilization of the placed chip, the hold-buffer
+area, the cell order of every circuit (test=order) and the egress rate.
+Open, in signoff/pending: the three faults of the sign-off command below,
+each with its stand-in, the CBR latency under load (goals and latency), and
+the antennas at goral_qe's inputs (antenna, antenna_strict), and the clock
+window at the slow corner (clock_report).
 
 Weaknesses that stay:
 
-- goral_chip's setup margin after the routed repair is small and moves
-  between builds: +0.245 ns here (slice 3's SRAM read data to its egress
-  line register), +0.220 ns in the tenth build (egress fill entry to slice
-  2's word select, the worst path of the earlier builds), -0.369 ns on the
-  first extraction. goral_qe's worst path, its accounting occupancy
-  counter to the control read data, keeps +0.227 ns (+0.394 ns for
-  goral_qe's worst in the eighth build), since its input diodes are placed
-  before the tree.
+- goral_chip's setup margin is small: +0.038 ns at the slow corner, on the
+  ingress paths from the pads into the FIFO storage at 66 MHz. The scan
+  mode's hold repair delays the same pad nets, because the storage flops' D
+  pins are also timed in scan mode, where scan_en holds them unused; the
+  first extraction read -0.030 ns, the second -0.838 ns after the scan hold
+  repair, and the third +0.038 ns (runs/clean_build_12.rst).
+- goral_qe's worst path, its accounting occupancy counter to the control
+  read data, keeps +0.227 ns.
 - The flow and sign-off read the platform's cell Liberty revision 0.1.3.
   Timed flat with the kit's revision 0.1.4, the tenth build's routed chip
-  misses setup by 0.054 ns on goral_qe's accounting path (+0.228 ns with
-  0.1.3) and keeps +0.035 ns on the chip's worst path and +0.044 ns of hold
-  at the fast corner (runs/liberty_0_1_4_probe.rst); no flow run has
-  repaired against 0.1.4.
+  missed setup by 0.054 ns on goral_qe's accounting path
+  (runs/liberty_0_1_4_probe.rst); no flow run has repaired against 0.1.4,
+  and this build was not timed with it.
 - The window counts the out_clk pad input in place of the out_clk divider's
   own clock pin, which the specification's clocking section taps early by
-  its clock-to-output and pad wire; counted as a flop, the divider would
-  make this build's window 1.049 ns slow (1.014 ns in the tenth build).
-- The routed repair's run-to-run figures differ between builds of the
-  same flow: the sixth, seventh and eighth builds had the same clock
-  figures at the global route, but the first extraction read -0.912,
-  -0.975 and -0.912 ns, and round 2 +0.103, +0.064 and +0.103 ns; the
-  tenth and eleventh builds, of the same design files, read -0.364 and
-  -0.369 ns, then +0.220 and +0.245 ns. The cause was found on the
-  eleventh build (runs/clean_build_11.rst, Repeatability): the tree stage
-  files the same buffers in an order that follows the process's memory
-  layout (two runs with address randomization off wrote equal databases;
-  two without it, and one with it off from another folder, did not), and
-  the detailed router, which repeats itself on one database, follows that
-  order. The flow is unchanged: turning randomization off would repeat a
-  build only in the same folder and environment.
-- Area recovery after routing was tried and rejected on the third clean
-  build: it saved 0.3% of the design area and broke the slew limit on about
-  300 nets (runs/goral_chip_area_recovery.rst).
-- The per-layer antenna check's deck is the kit's, edited at run time in
-  three places; it has only been seen to fail on goral_qe's GDS without its
-  diodes (tests/cases/signoff), not on a chip GDS with a real miss.
+  its clock-to-output and pad wire.
+- The routed repair's figures move between builds of the same flow, from
+  the order in which the tree stage files its buffers
+  (runs/clean_build_11.rst, Repeatability).
+- The egress holds its pick for up to two cycles after a class 0 entry is
+  loaded while an older class 1 to 3 entry waits, so a class 0 cell may
+  follow the previous cell after one idle out_clk cycle. The bench checks
+  that pause only for its length and class.
+- Area recovery after routing was rejected on the third clean build
+  (runs/goral_chip_area_recovery.rst).
+- Release 1.3 (below) holds the egress without the order fix, in_clk timed
+  at 51.84 MHz and an abstract without antenna values.
 
 | Target | Limit | Slow corner | Fast corner | Source | State |
 |---|---|---|---|---|---|
-| goral_qe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; --release PASS, 29 passed (release 1.3) | | sign-off | met |
-| goral_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open gatesim, power, ir (tool faults); --release FAIL, 28 passed, failed only those three (release 1.3) | | sign-off | open on tool faults |
+| goral_qe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | | sign-off | met |
+| goral_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 passed; open gatesim, power, ir (tool faults), antenna, goals | | sign-off | open |
 | goral_qe setup and hold, func and scan | 0 ns | setup +0.227, hold +0.293 | setup +2.344, hold +0.122 | goral_qe sign-off | met |
-| goral_chip setup, func and scan | 0 ns | +0.245 (func), +17.479 (scan) | +4.528 (func), +18.801 (scan) | goral_chip sign-off | met |
-| goral_chip hold, func and scan | 0 ns | +0.154 | +0.080 (func and scan) | goral_chip sign-off | met |
-| Clock-pin slew, typical corner | 150 ps | 76 ps, none over | | goral_chip sign-off | met |
-| Flat timing, both levels, both modes | 0 ns | setup +0.228 (func), hold +0.154 | setup +4.529, hold +0.080 | own flat timing | met |
-| Clock insertion, from the clk_core pad | 3.5 ns | 3.158 | 1.454 | own clock report | met |
-| Clock window over all sink groups | 0.6 ns | 0.468 | 0.267 | own clock report | met |
-| Hold-buffer area | under 10% | 1.44% goral_chip, 0.61% goral_qe | | own hold-buffer script | met |
-| CBR latency | 24 cycles | 21 cycles | 21 cycles | own latency script; 20 in the RTL bench | met |
+| goral_chip setup, func and scan | 0 ns | +0.038 (func, in_clk at 15.150 ns), +16.949 (scan) | +3.640 (func), +18.476 (scan) | goral_chip sign-off | met |
+| goral_chip hold, func and scan | 0 ns | +0.138 | +0.077 (func), +0.007 (scan) | goral_chip sign-off | met |
+| Clock-pin slew, typical corner | 150 ps | 105 ps, none over | | goral_chip sign-off | met |
+| Flat timing, both levels, both modes | 0 ns | setup +0.038 (func), hold +0.138 | setup +3.640, hold +0.077 (func), +0.007 (scan) | own flat timing | met |
+| Clock insertion, from the clk_core pad | 3.5 ns | 3.123 | 1.447 | own clock report | met |
+| Clock window over all sink groups | 0.6 ns | 0.622 | 0.305 | own clock report | missed at the slow corner |
+| Hold-buffer area | under 10% | 1.13% goral_chip, 0.61% goral_qe | | own hold-buffer script | met |
+| CBR latency | 24 cycles | idle egress bus: 20 in the RTL bench, the latency script's bound on it not measured apart; busy bus: 46 in the RTL bench, latency script 48 slow, 47 fast | | own latency script, bench figure | missed under load |
+| Cell order of each circuit | admission order, also into class 0 | test=order: 3 of 3 cases in order | | bench | met in RTL |
 | Ingress and egress rate | 3.70 cells/us | 3.7029 and 3.7029 | | bench figures | met in RTL |
-| Static IR drop, full load | 2.0% chip, 1.0% goral_qe | 0.771% VDD, 0.600% VSS (goral_chip); 0.415%, 0.159% (goral_qe) | | own power script (goral_qe sign-off: 0.063%) | met by the stand-in |
-| Power, full load | | 97.69 mW for the chip with goral_qe's 15.37 mW | | own power script | reported |
-| Cells, both levels | about 30,000 | 17,081 goral_chip and 14,534 goral_qe after synthesis | | sign-off figures | met |
-| Utilization | 52% | 52.6% placed, 55.6% routed (reported) | | own utilization script | met |
+| Static IR drop, full load | 2.0% chip, 1.0% goral_qe | 0.856% VDD, 0.599% VSS (goral_chip); 0.415%, 0.159% (goral_qe) | | own power script (goral_qe sign-off: 0.063%) | met by the stand-in |
+| Power, full load | | 97.43 mW for the chip with goral_qe's 15.37 mW | | own power script | reported |
+| Cells, both levels | about 30,000 | 17,567 goral_chip and 14,534 goral_qe after synthesis | | sign-off figures | met |
+| Utilization | 52% | 52.7% placed, 55.6% routed (reported) | | own utilization script | met |
 | DRC and LVS | no marker | 0 markers, LVS pass | | sign-off | met |
-| Antenna ratio with diodes counted per layer | no gate over the kit's rules | 0 gate shapes over a rule on the chip's GDS (eighth build: 22) | | own antenna_strict script | met |
-| Area by flow stage | every added cell classified | pass; routed chip 55.58% against the floorplan's 52.26% | | own area report | met |
+| Antennas, sign-off's check | no net over a rule | 20 nets into goral_qe's inputs over Ant.b | | goral_chip sign-off | open |
+| Antenna ratio with diodes counted per layer | no gate over the kit's rules | 2 gates (4 shapes) over a rule on the chip's GDS, worst 258.9 at goral_qe's ctl_wdata[53] (eleventh build: 0) | | own antenna_strict script | missed |
+| Area by flow stage | every added cell classified | pass; routed chip 55.62% against the floorplan's 52.30% | | own area report | met |
 | Gate-level runs | every run passes | 24 of 24 on the synthesized and final netlists | | own gate-level runs; sign-off's check fails on its own race | met by the stand-in |
-| Scan | eight chains | 8 chains of 863, 862, 863, 863, 862, 863, 1,034 and 1,033 flops (7,243), shifted on both final databases | | own scan shift simulation | met |
+| Scan | eight chains | 8 chains of 864, 865, 864, 864, 865, 864, 1,034 and 1,033 flops (7,253), shifted on both final databases | | own scan shift simulation | met |
 | Four-state reset run | no unknown control output | 19 of 19 | | own four-state run | met |
 | Coverage | 90% | 98.9% lines, 98.2% branches (goral_chip); 98.2%, 97.4% (goral_qe) | | sign-off coverage, in CI | met |
 | Mutants, goral_chip | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | | sign-off mutants | met |
@@ -211,8 +211,9 @@ check with its bad-input cases, goral_chip's synthesis, and `signoff run
 --early` on both levels. It took 7 min 37 s on a clean clone of commit
 40734ce, with an empty HOME, beside a layout build.
 
-Full build and sign-off, from a clean checkout (4 h 05 min on this machine
-at commit a5d8f0c and 4 h 06 min at commit 5204511, with goral_qe's
+Full build and sign-off, from a clean checkout (5 h 09 min on this machine
+at commit 7700da4, 4 h 05 min at commit a5d8f0c and 4 h 06 min at commit
+5204511, with goral_qe's
 sign-off beside the chip flow, nine own checks beside goral_chip's sign-off
 and three after it; 3 h 17 min at
 commit bb80aa1 before the per-layer antenna check; 5 h 32 min at
