@@ -273,6 +273,19 @@ proc eco_commit {masters pins} {
   puts "ECO: wires of [dict size $dropped] nets dropped"
 }
 eco_commit $masters $pins
+
+# Guard the goral_qe boundary again
+# The repair can buffer a boundary net and move its pin to a net without a
+# diode (boundary.tcl). The nets of new diodes lose their wires.
+source $::env(CHIP_FLOW_DIR)/boundary.tcl
+set guards [chip_guard_boundary 30 0]
+foreach guard $guards {
+  set wire [[[$guard findITerm A] getNet] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $guards] diodes added at the goral_qe boundary"
 global_route -end_incremental
 
 # Route the changed nets

@@ -1,5 +1,14 @@
 # goral_chip clock balance on the global route
 
+# Guard the goral_qe boundary again after the repair
+# The repair before this hook buffers some of the boundary nets, which
+# moves their pins to nets without a diode (boundary.tcl).
+source $::env(CHIP_FLOW_DIR)/boundary.tcl
+global_route -start_incremental
+set guards [chip_guard_boundary 30 0]
+global_route -end_incremental
+puts "Antennas: [llength $guards] diodes added at the goral_qe boundary after the repair"
+
 # Measure the tree on the global route
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

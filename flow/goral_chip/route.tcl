@@ -19,37 +19,16 @@ set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment Metal2 0.6
 
 set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set qe [$block findInst $::chip_qe_instance]
+
 # Guard the goral_qe boundary
 # goral_qe's abstract gives its input pins' gate areas, which antenna repair
 # then protects layer by layer, but no diode or driver area. A diode goes
-# beside each input pin and each chip gate that goral_qe drives, so that
-# every boundary net has one close to the pin.
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set qe [$block findInst $::chip_qe_instance]
-set guarded {}
-foreach iterm [$qe getITerms] {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-  if {[$iterm isInputSignal]} {
-    lappend guarded [list $iterm $net]
-  } elseif {[$iterm isOutputSignal]} {
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [$load getInst] ne $qe} {
-        lappend guarded [list $load $net]
-      }
-    }
-  }
-}
-set count 0
-foreach entry $guarded {
-  lassign $entry iterm net
-  set box [$iterm getBBox]
-  set inst [odb::dbInst_create $block $diode qe_antenna_[incr count]]
-  $inst setLocation [$box xMin] [$box yMin]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-}
-puts "Antennas: $count diodes at the goral_qe boundary"
+# within 30 um of each boundary pin (boundary.tcl).
+source $::env(CHIP_FLOW_DIR)/boundary.tcl
+set guards [chip_guard_boundary 30 1]
+puts "Antennas: [llength $guards] diodes at the goral_qe boundary"
 
 # Guard the far-driven SRAM inputs
 # The SRAM's LEF gives each input pin 1.8 um2 of partial metal on Metal2,
