@@ -270,7 +270,13 @@ foreach pass {0 1} {
   foreach sink $sinks {
     lassign $sink pin target delayed arrival step
     if {$arrival >= $target - 0.05} continue
-    set count [expr {$pass == 0 ? 1 : min(24, int(($target - $arrival) / $step))}]
+    # The count is rounded. Cut down, it left the out_clk pad input 0.158 ns
+    # under its target on the twelfth clean build, where the first buffer on
+    # the divider's tap had added more than that, and the clock window then
+    # missed on the extraction (0.622 ns against 0.6).
+    set count [expr {$pass == 0 ? 1 : min(24, int(round(($target - $arrival) / $step)))}]
+    puts [format "Clock rebalance, pass %d: %s at %.3f ns, target %.3f ns, %d buffers" \
+      [expr {$pass + 1}] $pin $arrival $target $count]
     rebalance_delay [sta::sta_to_db_pin [get_pins $delayed]] $count sg13g2_buf_2
     incr changed $count
   }
