@@ -227,7 +227,13 @@ each check is in the README and in runs/.
      - medium
      - goral_qe's abstract gives each input pin the area of the gates behind
        it, less the share of the limit that goral_qe's own wire takes, so
-       the chip's antenna repair protects every input layer by layer.
+       the chip's antenna repair protects every input layer by layer. The
+       chip flow puts a diode within 30 um of each goral_qe input pin, of
+       each chip gate on the same nets and of each chip gate that goral_qe
+       drives, lifting the blockage of the gap west of goral_qe for those
+       diodes alone, and adds the diodes that are missing after the global
+       route's repair and after each repair of the routed chip, since
+       buffering moves a pin to a new net.
      - Sign-off's antenna check and the project's per-layer antenna check
        on the twelfth clean build's chip GDS. Sign-off's check still finds
        20 nets into goral_qe's inputs over the rule, listed as open.
