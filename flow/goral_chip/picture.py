@@ -11,6 +11,8 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--png", required=True)
 parser.add_argument("--size", type=int, default=800)
+parser.add_argument("--box", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                    help="draw only this window of the die (um); default: the whole die")
 args = parser.parse_args()
 
 # Read the DEF with the technology and cell LEFs
@@ -53,7 +55,10 @@ view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 view.set_config("inst-visible", "false")
-view.zoom_fit()
+if args.box:
+    view.zoom_box(db.DBox(*args.box))
+else:
+    view.zoom_fit()
 
 # Save the picture
 view.save_image(args.png, args.size, args.size)
