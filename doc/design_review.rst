@@ -235,5 +235,7 @@ each check is in the README and in runs/.
        route's repair and after each repair of the routed chip, since
        buffering moves a pin to a new net.
      - Sign-off's antenna check and the project's per-layer antenna check
-       on the twelfth clean build's chip GDS. Sign-off's check still finds
-       20 nets into goral_qe's inputs over the rule, listed as open.
+       on the chip. On the thirteenth build (runs/build_13.rst) both pass:
+       no net over a rule, and no gate shape over a rule on the GDS, where
+       the twelfth clean build, without the boundary guard, had 20 nets and
+       4 gate shapes. No clean build has yet run with the guard.

@@ -98,7 +98,7 @@ build/views_dev/compare/summary.txt.
 
 In the eleventh clean build of release 1.3 (runs/clean_build_11.rst, commit
 a5d8f0c, ``make views`` then ``make views-compare`` on its databases; not
-run on the twelfth build, both sessions
+run on the twelfth or thirteenth build, both sessions
 on the platform's cell Liberty), the whole chip's worst setup and hold
 slack were the same in both sessions in every mode and corner but one:
 func setup at the slow corner read +0.245 ns with the model and +0.228 ns
@@ -175,7 +175,7 @@ receivers. Each side of the ring has one pad each of IOVDD, VDD, VSS and
 IOVSS at positions 11 to 14. Bond all 16 and decouple each pair at its
 leads.
 
-The figures below come from the twelfth clean build (runs/clean_build_12.rst),
+The figures below come from the thirteenth build (runs/build_13.rst),
 with the activity of the testbench's sustained workload on the final
 netlists, at the slow corner. The typical and fast corners and the IOVDD
 supply were not analyzed.
@@ -187,10 +187,10 @@ supply were not analyzed.
      - goral_chip (with goral_qe)
      - goral_qe
    * - VDD power, workload
-     - 97.43 mW
+     - 97.54 mW
      - 15.37 mW
    * - Static drop on VDD, of 1.08 V
-     - 0.856% (limit 2.0%)
+     - 0.814% (limit 2.0%)
      - 0.415% (limit 1.0%)
    * - Static drop on VSS, of 1.08 V
      - 0.599% (limit 2.0%)
@@ -330,7 +330,8 @@ ring_clk are unused. Leaving scan mode needs a chip reset.
 The lengths of chains 0 to 5 are the ``scan_chains`` property of the chip's
 final database, and those of chains 6 and 7, which run through goral_qe, are
 the ones that the scan shift simulation measured on the final netlists, both
-in the twelfth clean build (runs/clean_build_12.rst). The lockup latches are transparent and add no
+in the twelfth clean build (runs/clean_build_12.rst), whose placement and
+stitching the thirteenth build keeps. The lockup latches are transparent and add no
 cycle. A full load takes one 40 ns cycle for each flop of the longest chain.
 
 Drive every tester input, the chain inputs included, within 8.0 ns after
@@ -399,19 +400,20 @@ Clock report
 
 The clock per sink group, at the slow and fast corners, is in the clock
 report page (clock_report.rst), which ``scripts/signoff/clock_report.py``
-generated from the twelfth clean build (runs/clean_build_12.rst, ``make
-signoff`` on a clean checkout of commit 7700da4). The insertion limit is
-3.5 ns and the window limit 0.6 ns. Insertion is met, 3.123 ns slow and
-1.447 ns fast. The window is 0.305 ns fast but 0.622 ns slow, from the
-out_clk pad input to goral_qe's circuit SRAM, and misses the limit there. The out_clk divider is tapped early and counts for insertion only;
-the out_clk pad input stands in the window for it.
+generated from the thirteenth build (runs/build_13.rst). The insertion
+limit is 3.5 ns and the window limit 0.6 ns. Both are met: insertion
+3.102 ns slow and 1.427 ns fast, and the window 0.589 ns slow, from the
+out_clk pad input to goral_qe's circuit SRAM, and 0.272 ns fast. The
+out_clk divider is tapped early and counts for insertion only; the out_clk
+pad input stands in the window for it.
 
 Open items
 ----------
 
 These items of the sign-off pending list stand for both levels of the
-twelfth clean build (runs/clean_build_12.rst, commit 7700da4), whose every
-other check passed at both levels.
+thirteenth build (runs/build_13.rst: goral_chip from the twelfth clean
+build's clock tree on, at commit fc8d249, with goral_qe of the twelfth
+clean build), whose every other check passed at both levels.
 Where sign-off cannot judge an item, the figure is the one that stands in
 for it.
 
@@ -428,23 +430,13 @@ for it.
      - None.
    * - Power and IR drop
      - Sign-off's power and IR checks take their activity from that run and
-       fail with it. The project's full-load script stands in: 97.43 mW at the
-       slow corner for the chip with goral_qe's 15.37 mW, static drop 0.856% on VDD
+       fail with it. The project's full-load script stands in: 97.54 mW at the
+       slow corner for the chip with goral_qe's 15.37 mW, static drop 0.814% on VDD
        and 0.599% on VSS (goral_chip) and 0.415% and 0.159% (goral_qe) of
-       1.08 V, on the twelfth clean build.
+       1.08 V, on the thirteenth build.
      - Use these figures for the supply design.
    * - CBR latency under load
      - 20 cycles with the egress bus idle, 46 with it busy (the testbench's
        latency run), against 24.
      - A class 0 cell waits for the cell on the egress bus. Budget up to 52
        cycles while the egress sends other classes.
-   * - Antennas at goral_qe's inputs
-     - 20 nets over Ant.b in sign-off's check, and 2 gates over it in the
-       per-layer check of the GDS (258.9 at goral_qe's ctl_wdata[53]).
-     - The layout is not protected at those inputs. Do not tape out this
-       layout.
-   * - Clock window, slow corner
-     - 0.622 ns against 0.6 ns, from the out_clk pad input to goral_qe's
-       circuit SRAM.
-     - None at the pins. Setup and hold, with the skew they see, pass in
-       both modes at every corner.

@@ -659,3 +659,13 @@ of each run is beside this table.
      - 0
      - 0 markers, LVS pass
      - 620,732
+   * - build_13
+     - fc8d249 (chip flow from global routing), 1d0fb4e (pending list at the sign-off); stages up to the clock tree and goral_qe from clean_build_12
+     - goral_chip
+     - chip flow and sign-off: goral_chip SIGNOFF OPEN, 26 passed, open gatesim, power, ir (the command's faults) and goals; antenna checks and clock window pass
+     - +0.093
+     - 0.000
+     - +0.080 fast (func and scan)
+     - 0
+     - 0 markers, LVS pass
+     - 620,004

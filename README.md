@@ -10,72 +10,77 @@ admits or discards each cell against its pools, and schedules the egress.
 The core clock is 103.68 MHz, and each bus carries 3.70 million cells per
 second.
 
-![Routed goral_chip of the twelfth clean build](runs/clean_build_12.png)
+![Routed goral_chip of the thirteenth build](runs/build_13.png)
 
-The picture shows goral_chip as routed in the twelfth clean build
-(runs/clean_build_12.rst): the seven line-slice SRAMs in three rows,
-goral_qe in the north-east, and the 96 pads.
+The picture shows goral_chip as routed in the thirteenth build
+(runs/build_13.rst): the seven line-slice SRAMs in three rows, goral_qe in
+the north-east, and the 96 pads.
 
 ## Status
 
 The design is not signed off. goral_qe signs off. goral_chip's sign-off is
-OPEN: three rows wait on faults of the sign-off command, and two are misses
-of the design, both in signoff/pending. The figures below come from the
-twelfth clean build, `make signoff` on a clean checkout of commit 7700da4,
-moved forward to c4e6d63 before the sign-offs, with commits that change no
-file the flows read (runs/clean_build_12.rst, 5 h 09 min), unless a row names
-another run:
+OPEN: three rows wait on faults of the sign-off command, and one, the CBR
+latency under load, is a miss of the design, all in signoff/pending. The
+figures below come from the thirteenth build (runs/build_13.rst), unless a
+row names another run. It is not a clean build: goral_chip's flow ran from
+global routing on at commit fc8d249, on the clock-tree database of the
+twelfth clean build (`make signoff` on a clean checkout of commit 7700da4,
+runs/clean_build_12.rst), whose goral_qe layout and sign-off it keeps, and
+goral_chip's sign-off ran at commit 1d0fb4e, which only drops a pending row.
+No file that those earlier stages read changed between 7700da4 and fc8d249.
 
-- goral_qe: SIGNOFF PASS, 28 passed, as in the third to eleventh clean
-  builds.
-- goral_chip: SIGNOFF OPEN, 25 passed; open gatesim, power and ir (faults of
-  the command, each with its stand-in below), antenna and goals. Setup and
-  hold in both modes at every corner pass with in_clk timed at 66 MHz, as do
-  clock-pin slew (105 ps at the typical corner), the electrical limits, the
-  power grid, DRC (0 markers), LVS and levels.
+- goral_qe: SIGNOFF PASS, 28 passed, in the twelfth clean build, as in the
+  third to eleventh.
+- goral_chip: SIGNOFF OPEN, 26 passed; open gatesim, power and ir (faults
+  of the command, each with its stand-in below) and goals. Setup and hold
+  in both modes at every corner pass with in_clk timed at 66 MHz, as do
+  the antenna check, clock-pin slew (113 ps at the typical corner), the
+  electrical limits, the power grid, DRC (0 markers), LVS and levels.
 - The CBR latency misses 24 cycles under load. A class 0 cell that finds
   class 0 empty waits for the cell on the egress bus, which is sent as 14
   consecutive words and never cut. With the egress bus idle the worst is
   20 cycles on the RTL; with it busy, 46 cycles (test=latency). The latency
   goal and the project's latency script read 46 and fail, as listed.
-- Antennas at goral_qe's inputs: goral_qe's abstract now gives its input
-  gate areas, so the chip's check sees the gates behind those pins. After
-  the flow's repair, 20 nets into goral_qe's inputs stay over Ant.b in
-  check_antennas. The boundary diodes are placed before the repair that
-  buffers these nets, and 13 of the 109 inputs end with no diode on their
-  net (runs/clean_build_12.rst, Antennas). The project's per-layer check of
-  the chip's GDS finds 2 gates over Ant.b: goral_qe's hold gate at
-  ctl_wdata[53], ratio 258.9, and a chip scan input on ctl_wdata[6], 200.4.
-  The protection asked for is therefore not reached in this layout.
-- The project's own checks: nine of twelve passed (hold buffers,
+- Antennas at goral_qe's inputs are protected in this layout. The chip flow
+  puts a diode within 30 um of each goral_qe input pin, of each chip gate
+  on the same nets and of each chip gate that goral_qe drives
+  (flow/goral_chip/boundary.tcl), and adds the missing ones after each
+  repair that buffers these nets. Sign-off's antenna check finds no net
+  over a rule, and the project's per-layer check of the chip's GDS no gate
+  (the twelfth clean build: 20 nets and 2 gates, 258.9 at goral_qe's
+  ctl_wdata[53]). No clean build has run with the guard yet.
+- The project's own checks: eleven of twelve passed (hold buffers,
   utilization, four-state run, gate-level runs, scan netlists and shift,
-  power, area report, flat timing). The latency script fails on the busy-bus
-  figure (48 cycles at the slow corner), antenna_strict on the two gates
-  above, and the clock report on the window at the slow corner, 0.622 ns
-  against 0.6 ns (from the out_clk pad input to goral_qe's circuit SRAM).
-  All three are listed in signoff/pending.
+  power, area report, per-layer antennas, flat timing, clock report). The
+  latency script fails on the busy-bus figure (48 cycles at the slow
+  corner), as listed.
 
-The make's summary therefore reads NOT SIGNED OFF and the make exits with
-an error.
+The make's summary therefore reads NOT SIGNED OFF.
 
-Closed on the clean build: setup and hold in both modes at every corner
-(in_clk at 15.150 ns), clock insertion at both corners and the window at the fast corner, clock-pin
-slew, the electrical limits, placement, routing, DRC, LVS, extraction,
-crossings, the power grid, utilization of the placed chip, the hold-buffer
-area, the cell order of every circuit (test=order) and the egress rate.
-Open, in signoff/pending: the three faults of the sign-off command below,
-each with its stand-in, the CBR latency under load (goals and latency), and
-the antennas at goral_qe's inputs (antenna, antenna_strict), and the clock
-window at the slow corner (clock_report).
+Closed on this build: setup and hold in both modes at every corner
+(in_clk at 15.150 ns), clock insertion and window at both corners,
+clock-pin slew, the electrical limits, placement, routing, DRC, LVS,
+extraction, crossings, antennas (sign-off's and the per-layer check), the
+power grid, utilization of the placed chip, the hold-buffer area, the cell
+order of every circuit (test=order) and the egress rate. Open, in
+signoff/pending: the three faults of the sign-off command below, each with
+its stand-in, and the CBR latency under load (goals and latency).
 
 Weaknesses that stay:
 
-- goral_chip's setup margin is small: +0.038 ns at the slow corner, on the
+- goral_chip's setup margin is small: +0.093 ns at the slow corner, on the
   ingress paths from the pads into the FIFO storage at 66 MHz. The scan
   mode's hold repair delays the same pad nets, because the storage flops' D
   pins are also timed in scan mode, where scan_en holds them unused; the
-  first extraction read -0.030 ns, the second -0.838 ns after the scan hold
-  repair, and the third +0.038 ns (runs/clean_build_12.rst).
+  second extraction read -0.804 ns after the scan hold repair, and the
+  third +0.093 ns (runs/build_13.rst).
+- The slow corner's clock window passes by 0.011 ns (0.589 ns). The out_clk
+  pad input, its earliest point, is balanced on the global route, whose
+  estimate of it is 0.388 ns later than the extraction
+  (runs/build_13.rst, Clock).
+- The thirteenth build is not a clean build, and builds of the same flow
+  do not repeat exactly; the antenna and window results still need a clean
+  build at commit fc8d249 or later.
 - goral_qe's worst path, its accounting occupancy counter to the control
   read data, keeps +0.227 ns.
 - The flow and sign-off read the platform's cell Liberty revision 0.1.3.
@@ -101,30 +106,30 @@ Weaknesses that stay:
 | Target | Limit | Slow corner | Fast corner | Source | State |
 |---|---|---|---|---|---|
 | goral_qe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | | sign-off | met |
-| goral_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 passed; open gatesim, power, ir (tool faults), antenna, goals | | sign-off | open |
-| goral_qe setup and hold, func and scan | 0 ns | setup +0.227, hold +0.293 | setup +2.344, hold +0.122 | goral_qe sign-off | met |
-| goral_chip setup, func and scan | 0 ns | +0.038 (func, in_clk at 15.150 ns), +16.949 (scan) | +3.640 (func), +18.476 (scan) | goral_chip sign-off | met |
-| goral_chip hold, func and scan | 0 ns | +0.138 | +0.077 (func), +0.007 (scan) | goral_chip sign-off | met |
-| Clock-pin slew, typical corner | 150 ps | 105 ps, none over | | goral_chip sign-off | met |
-| Flat timing, both levels, both modes | 0 ns | setup +0.038 (func), hold +0.138 | setup +3.640, hold +0.077 (func), +0.007 (scan) | own flat timing | met |
-| Clock insertion, from the clk_core pad | 3.5 ns | 3.123 | 1.447 | own clock report | met |
-| Clock window over all sink groups | 0.6 ns | 0.622 | 0.305 | own clock report | missed at the slow corner |
-| Hold-buffer area | under 10% | 1.13% goral_chip, 0.61% goral_qe | | own hold-buffer script | met |
+| goral_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open gatesim, power, ir (tool faults), goals | | sign-off | open |
+| goral_qe setup and hold, func and scan | 0 ns | setup +0.227, hold +0.293 | setup +2.344, hold +0.122 | goral_qe sign-off, twelfth clean build | met |
+| goral_chip setup, func and scan | 0 ns | +0.093 (func, in_clk at 15.150 ns), +17.148 (scan) | +3.661 (func), +18.552 (scan) | goral_chip sign-off | met |
+| goral_chip hold, func and scan | 0 ns | +0.179 | +0.080 (func and scan) | goral_chip sign-off | met |
+| Clock-pin slew, typical corner | 150 ps | 113 ps, none over | | goral_chip sign-off | met |
+| Flat timing, both levels, both modes | 0 ns | setup +0.093 (func), hold +0.179 | setup +3.661, hold +0.080 (func and scan) | own flat timing | met |
+| Clock insertion, from the clk_core pad | 3.5 ns | 3.102 | 1.427 | own clock report | met |
+| Clock window over all sink groups | 0.6 ns | 0.589 | 0.272 | own clock report | met, by 0.011 ns at the slow corner |
+| Hold-buffer area | under 10% | 1.30% goral_chip, 0.61% goral_qe | | own hold-buffer script | met |
 | CBR latency | 24 cycles | idle egress bus: 20 in the RTL bench, the latency script's bound on it not measured apart; busy bus: 46 in the RTL bench, latency script 48 slow, 47 fast | | own latency script, bench figure | missed under load |
 | Cell order of each circuit | admission order, also into class 0 | test=order: 3 of 3 cases in order | | bench | met in RTL |
 | Ingress and egress rate | 3.70 cells/us | 3.7029 and 3.7029 | | bench figures | met in RTL |
-| Static IR drop, full load | 2.0% chip, 1.0% goral_qe | 0.856% VDD, 0.599% VSS (goral_chip); 0.415%, 0.159% (goral_qe) | | own power script (goral_qe sign-off: 0.063%) | met by the stand-in |
-| Power, full load | | 97.43 mW for the chip with goral_qe's 15.37 mW | | own power script | reported |
+| Static IR drop, full load | 2.0% chip, 1.0% goral_qe | 0.814% VDD, 0.599% VSS (goral_chip); 0.415%, 0.159% (goral_qe) | | own power script (goral_qe sign-off: 0.063%) | met by the stand-in |
+| Power, full load | | 97.54 mW for the chip with goral_qe's 15.37 mW | | own power script | reported |
 | Cells, both levels | about 30,000 | 17,567 goral_chip and 14,534 goral_qe after synthesis | | sign-off figures | met |
 | Utilization | 52% | 52.7% placed, 55.6% routed (reported) | | own utilization script | met |
 | DRC and LVS | no marker | 0 markers, LVS pass | | sign-off | met |
-| Antennas, sign-off's check | no net over a rule | 20 nets into goral_qe's inputs over Ant.b | | goral_chip sign-off | open |
-| Antenna ratio with diodes counted per layer | no gate over the kit's rules | 2 gates (4 shapes) over a rule on the chip's GDS, worst 258.9 at goral_qe's ctl_wdata[53] (eleventh build: 0) | | own antenna_strict script | missed |
-| Area by flow stage | every added cell classified | pass; routed chip 55.62% against the floorplan's 52.30% | | own area report | met |
+| Antennas, sign-off's check | no net over a rule | none over a rule (twelfth clean build: 20 nets into goral_qe's inputs) | | goral_chip sign-off | met |
+| Antenna ratio with diodes counted per layer | no gate over the kit's rules | 0 gate shapes over a rule on the chip's GDS (twelfth clean build: 4 shapes, worst 258.9) | | own antenna_strict script | met |
+| Area by flow stage | every added cell classified | pass; routed chip 55.63% against the floorplan's 52.30% | | own area report | met |
 | Gate-level runs | every run passes | 24 of 24 on the synthesized and final netlists | | own gate-level runs; sign-off's check fails on its own race | met by the stand-in |
 | Scan | eight chains | 8 chains of 864, 865, 864, 864, 865, 864, 1,034 and 1,033 flops (7,253), shifted on both final databases | | own scan shift simulation | met |
 | Four-state reset run | no unknown control output | 19 of 19 | | own four-state run | met |
-| Coverage | 90% | 98.9% lines, 98.2% branches (goral_chip); 98.2%, 97.4% (goral_qe) | | sign-off coverage, in CI | met |
+| Coverage | 90% | 98.9% lines, 98.3% branches (goral_chip); 98.2%, 97.4% (goral_qe) | | sign-off coverage, in CI | met |
 | Mutants, goral_chip | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | | sign-off mutants | met |
 | Mutants, goral_qe | 85% of 30, 70% of 20 | 26 of 30, 16 of 20; second seed 26 of 30, 20 of 20 with the testbench of 65c29f6 | | sign-off mutants | met |
 
@@ -142,7 +147,8 @@ Faults of the sign-off command, each with its stand-in:
   netlists, a SAIF of the measured window, analyze_power_grid from the
   supply pads) stands in. These rows were tried again with sign-off 1.6d
   on the third clean build's databases, on the clock-region run's and in
-  the fifth to eighth, the tenth and the eleventh clean builds, and failed
+  the fifth to eighth and the tenth to twelfth clean builds and the
+  thirteenth build, and failed
   as before.
 - goral_qe's mutant check gates an SRAM's clock pin when it draws a mutant
   inside the SRAM wrapper, and its zero-delay run then takes the macro's
