@@ -32,7 +32,8 @@ Against the twelfth clean build the flow changed in two ways:
   chip (eco.tcl), since buffering moves a pin to a new net.
 - The clock rebalance on the global route rounds the count of delay
   buffers in its second pass (rebalance.tcl), where it had cut the count
-  down and left the out_clk pad input 0.158 ns under its target.
+  down and left the out_clk pad input 0.158 ns under its target. It did
+  not act in this build (Clock, below).
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +200,7 @@ between 30 and 34.3 um away. After the repair of the global route, which
 had moved pins to new nets, 33 more went in, and only goral_qe's enq_valid
 pin kept its nearest diode 71.5 um away. The guard lifts only the blockage
 parts under the new diodes' starting places, and this diode was legalized
-outside them; the cause was not traced further. The repairs of the
+62 um from its pin's row; the cause was not traced further. The repairs of the
 routed chip added 4 and 3 diodes in the functional passes of rounds 1 and
 2, and 1 each in their scan passes.
 
@@ -215,10 +216,10 @@ functional pass of round 1 found 9 nets, then 2, then 0; the other passes
 1 to 3, then 0. Sign-off's antenna check passed (no net
 over a rule), where the twelfth build had 20 nets into goral_qe's inputs
 over Ant.b. The project's per-layer check of the chip's GDS passed: ``CHECK
-goral_chip: pass, 0 gate shapes over a rule`` (1,526 s), where the twelfth
-build had 4 gate shapes, 258.9 at goral_qe's ctl_wdata[53]. That check ran
-twice on this GDS, once by hand while the sign-off ran and once in the
-project's checks.
+goral_chip: pass, 0 gate shapes over a rule``, where the twelfth build had
+4 gate shapes, 258.9 at goral_qe's ctl_wdata[53]. That check ran twice on
+this GDS with the same result, once by hand while the sign-off ran (3
+threads, 1,526 s) and once in the project's checks (1,309 s).
 
 .. image:: build_13_gap.png
 
