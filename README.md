@@ -214,8 +214,8 @@ on goral_chip and `--only lock,design` on goral_qe, the goral_qe flow through
 global placement with its gates (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies), the floorplan and scan
 check with its bad-input cases, goral_chip's synthesis, and `signoff run
---early` on both levels. It took 7 min 59 s on a clean clone of commit
-75e439d, with an empty HOME, with nothing else running.
+--early` on both levels. It took 7 min 31 s on a clean clone of commit
+0a1fc09, with an empty HOME, with nothing else running.
 
 Full build and sign-off, from a clean checkout (5 h 09 min on this machine
 at commit 7700da4, 4 h 05 min at commit a5d8f0c and 4 h 06 min at commit
