@@ -235,7 +235,7 @@ each check is in the README and in runs/.
        route's repair and after each repair of the routed chip, since
        buffering moves a pin to a new net.
      - Sign-off's antenna check and the project's per-layer antenna check
-       on the chip. On the thirteenth build (runs/build_13.rst) both pass:
-       no net over a rule, and no gate shape over a rule on the GDS, where
-       the twelfth clean build, without the boundary guard, had 20 nets and
-       4 gate shapes. No clean build has yet run with the guard.
+       on the chip. On the fourteenth clean build (runs/clean_build_14.rst),
+       the first clean build with the guard, both pass: no net over a rule,
+       and no gate shape over a rule on the GDS, where the twelfth clean
+       build, without the guard, had 20 nets and 4 gate shapes.

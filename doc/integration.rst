@@ -98,7 +98,7 @@ build/views_dev/compare/summary.txt.
 
 In the eleventh clean build of release 1.3 (runs/clean_build_11.rst, commit
 a5d8f0c, ``make views`` then ``make views-compare`` on its databases; not
-run on the twelfth or thirteenth build, both sessions
+run on the twelfth, thirteenth or fourteenth build, both sessions
 on the platform's cell Liberty), the whole chip's worst setup and hold
 slack were the same in both sessions in every mode and corner but one:
 func setup at the slow corner read +0.245 ns with the model and +0.228 ns
@@ -175,7 +175,8 @@ receivers. Each side of the ring has one pad each of IOVDD, VDD, VSS and
 IOVSS at positions 11 to 14. Bond all 16 and decouple each pair at its
 leads.
 
-The figures below come from the thirteenth build (runs/build_13.rst),
+The figures below come from the fourteenth clean build
+(runs/clean_build_14.rst),
 with the activity of the testbench's sustained workload on the final
 netlists, at the slow corner. The typical and fast corners and the IOVDD
 supply were not analyzed.
@@ -187,7 +188,7 @@ supply were not analyzed.
      - goral_chip (with goral_qe)
      - goral_qe
    * - VDD power, workload
-     - 97.54 mW
+     - 97.53 mW
      - 15.37 mW
    * - Static drop on VDD, of 1.08 V
      - 0.814% (limit 2.0%)
@@ -330,8 +331,9 @@ ring_clk are unused. Leaving scan mode needs a chip reset.
 The lengths of chains 0 to 5 are the ``scan_chains`` property of the chip's
 final database, and those of chains 6 and 7, which run through goral_qe, are
 the ones that the scan shift simulation measured on the final netlists, both
-in the twelfth clean build (runs/clean_build_12.rst), whose placement and
-stitching the thirteenth build keeps. The lockup latches are transparent and add no
+in the twelfth clean build (runs/clean_build_12.rst), and the scan shift
+simulation measured the same eight lengths in the fourteenth clean build
+(runs/clean_build_14.rst). The lockup latches are transparent and add no
 cycle. A full load takes one 40 ns cycle for each flop of the longest chain.
 
 Drive every tester input, the chain inputs included, within 8.0 ns after
@@ -400,10 +402,10 @@ Clock report
 
 The clock per sink group, at the slow and fast corners, is in the clock
 report page (clock_report.rst), which ``scripts/signoff/clock_report.py``
-generated from the thirteenth build (runs/build_13.rst). The insertion
-limit is 3.5 ns and the window limit 0.6 ns. Both are met: insertion
-3.102 ns slow and 1.427 ns fast, and the window 0.589 ns slow, from the
-out_clk pad input to goral_qe's circuit SRAM, and 0.272 ns fast. The
+generated from the fourteenth clean build (runs/clean_build_14.rst). The
+insertion limit is 3.5 ns and the window limit 0.6 ns. Both are met:
+insertion 3.097 ns slow and 1.429 ns fast, and the window 0.583 ns slow,
+from the out_clk pad input to goral_qe's circuit SRAM, and 0.275 ns fast. The
 out_clk divider is tapped early and counts for insertion only; the out_clk
 pad input stands in the window for it.
 
@@ -411,9 +413,8 @@ Open items
 ----------
 
 These items of the sign-off pending list stand for both levels of the
-thirteenth build (runs/build_13.rst: goral_chip from the twelfth clean
-build's clock tree on, at commit fc8d249, with goral_qe of the twelfth
-clean build), whose every other check passed at both levels.
+fourteenth clean build (runs/clean_build_14.rst, commit 089c407), whose
+every other sign-off check passed at both levels.
 Where sign-off cannot judge an item, the figure is the one that stands in
 for it.
 
@@ -430,10 +431,10 @@ for it.
      - None.
    * - Power and IR drop
      - Sign-off's power and IR checks take their activity from that run and
-       fail with it. The project's full-load script stands in: 97.54 mW at the
+       fail with it. The project's full-load script stands in: 97.53 mW at the
        slow corner for the chip with goral_qe's 15.37 mW, static drop 0.814% on VDD
        and 0.599% on VSS (goral_chip) and 0.415% and 0.159% (goral_qe) of
-       1.08 V, on the thirteenth build.
+       1.08 V, on the fourteenth clean build.
      - Use these figures for the supply design.
    * - CBR latency under load
      - 20 cycles with the egress bus idle, 46 with it busy (the testbench's

@@ -669,3 +669,13 @@ of each run is beside this table.
      - 0
      - 0 markers, LVS pass
      - 620,004
+   * - clean_build_14
+     - 089c407 (same design files as build_13), resumed once after an interruption
+     - both
+     - make signoff: goral_qe SIGNOFF PASS, 28 passed; goral_chip SIGNOFF OPEN, 26 passed, open gatesim, power, ir (the command's faults) and goals; antenna checks and clock window pass
+     - +0.171
+     - 0.000
+     - +0.080 fast (func and scan)
+     - 0
+     - 0 markers, LVS pass
+     - 619,950

@@ -10,10 +10,10 @@ admits or discards each cell against its pools, and schedules the egress.
 The core clock is 103.68 MHz, and each bus carries 3.70 million cells per
 second.
 
-![Routed goral_chip of the thirteenth build](runs/build_13.png)
+![Routed goral_chip of the fourteenth clean build](runs/clean_build_14.png)
 
-The picture shows goral_chip as routed in the thirteenth build
-(runs/build_13.rst): the seven line-slice SRAMs in three rows, goral_qe in
+The picture shows goral_chip as routed in the fourteenth clean build
+(runs/clean_build_14.rst): the seven line-slice SRAMs in three rows, goral_qe in
 the north-east, and the 96 pads.
 
 ## Status
@@ -21,20 +21,18 @@ the north-east, and the 96 pads.
 The design is not signed off. goral_qe signs off. goral_chip's sign-off is
 OPEN: three rows wait on faults of the sign-off command, and one, the CBR
 latency under load, is a miss of the design, all in signoff/pending. The
-figures below come from the thirteenth build (runs/build_13.rst), unless a
-row names another run. It is not a clean build: goral_chip's flow ran from
-global routing on at commit fc8d249, on the clock-tree database of the
-twelfth clean build (`make signoff` on a clean checkout of commit 7700da4,
-runs/clean_build_12.rst), whose goral_qe layout and sign-off it keeps, and
-goral_chip's sign-off ran at commit 1d0fb4e, which only drops a pending row.
-No file that those earlier stages read changed between 7700da4 and fc8d249.
+figures below come from the fourteenth clean build (`make signoff` on a
+clean checkout of commit 089c407, runs/clean_build_14.rst), unless a row
+names another run. That build was interrupted once, after both layouts
+were complete, and its remaining steps were run on the same commit and
+build folder (the record says which).
 
-- goral_qe: SIGNOFF PASS, 28 passed, in the twelfth clean build, as in the
-  third to eleventh.
+- goral_qe: SIGNOFF PASS, 28 passed, as in the third to twelfth clean
+  builds.
 - goral_chip: SIGNOFF OPEN, 26 passed; open gatesim, power and ir (faults
   of the command, each with its stand-in below) and goals. Setup and hold
   in both modes at every corner pass with in_clk timed at 66 MHz, as do
-  the antenna check, clock-pin slew (113 ps at the typical corner), the
+  the antenna check, clock-pin slew (113.0 ps at the typical corner), the
   electrical limits, the power grid, DRC (0 markers), LVS and levels.
 - The CBR latency misses 24 cycles under load. A class 0 cell that finds
   class 0 empty waits for the cell on the egress bus, which is sent as 14
@@ -45,10 +43,10 @@ No file that those earlier stages read changed between 7700da4 and fc8d249.
   puts a diode within 30 um of each goral_qe input pin, of each chip gate
   on the same nets and of each chip gate that goral_qe drives
   (flow/goral_chip/boundary.tcl), and adds the missing ones after each
-  repair that buffers these nets. Sign-off's antenna check finds no net
-  over a rule, and the project's per-layer check of the chip's GDS no gate
-  (the twelfth clean build: 20 nets and 2 gates, 258.9 at goral_qe's
-  ctl_wdata[53]). No clean build has run with the guard yet.
+  repair that buffers these nets. On this clean build sign-off's antenna
+  check finds no net over a rule, and the project's per-layer check of the
+  chip's GDS no gate (the twelfth clean build, without the guard: 20 nets
+  and 4 gate shapes, 258.9 at goral_qe's ctl_wdata[53]).
 - The project's own checks: eleven of twelve passed (hold buffers,
   utilization, four-state run, gate-level runs, scan netlists and shift,
   power, area report, per-layer antennas, flat timing, clock report). The
@@ -68,19 +66,22 @@ its stand-in, and the CBR latency under load (goals and latency).
 
 Weaknesses that stay:
 
-- goral_chip's setup margin is small: +0.093 ns at the slow corner, on the
+- goral_chip's setup margin is small: +0.171 ns at the slow corner, on the
   ingress paths from the pads into the FIFO storage at 66 MHz. The scan
   mode's hold repair delays the same pad nets, because the storage flops' D
   pins are also timed in scan mode, where scan_en holds them unused; the
-  second extraction read -0.804 ns after the scan hold repair, and the
-  third +0.093 ns (runs/build_13.rst).
-- The slow corner's clock window passes by 0.011 ns (0.589 ns). The out_clk
+  second extraction read -0.800 ns after the scan hold repair, and the
+  third +0.171 ns (runs/clean_build_14.rst).
+- The slow corner's clock window passes by 0.017 ns (0.583 ns). The out_clk
   pad input, its earliest point, is balanced on the global route, whose
-  estimate of it is 0.388 ns later than the extraction
-  (runs/build_13.rst, Clock).
-- The thirteenth build is not a clean build, and builds of the same flow
-  do not repeat exactly; the antenna and window results still need a clean
-  build at commit fc8d249 or later.
+  estimate of it was 0.388 ns later than the extraction in the thirteenth
+  build (runs/build_13.rst, Clock).
+- goral_qe's enq_valid input keeps its nearest boundary diode 74.2 um
+  away, against the guard's 30 um; the cause was not traced. The
+  per-layer antenna check passes at that pin.
+- The fourteenth clean build was resumed once after an interruption, so
+  it did not run as one `make signoff` from start to end; both layouts
+  were complete before the interruption.
 - goral_qe's worst path, its accounting occupancy counter to the control
   read data, keeps +0.227 ns.
 - The flow and sign-off read the platform's cell Liberty revision 0.1.3.
@@ -107,24 +108,24 @@ Weaknesses that stay:
 |---|---|---|---|---|---|
 | goral_qe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | | sign-off | met |
 | goral_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open gatesim, power, ir (tool faults), goals | | sign-off | open |
-| goral_qe setup and hold, func and scan | 0 ns | setup +0.227, hold +0.293 | setup +2.344, hold +0.122 | goral_qe sign-off, twelfth clean build | met |
-| goral_chip setup, func and scan | 0 ns | +0.093 (func, in_clk at 15.150 ns), +17.148 (scan) | +3.661 (func), +18.552 (scan) | goral_chip sign-off | met |
-| goral_chip hold, func and scan | 0 ns | +0.179 | +0.080 (func and scan) | goral_chip sign-off | met |
-| Clock-pin slew, typical corner | 150 ps | 113 ps, none over | | goral_chip sign-off | met |
-| Flat timing, both levels, both modes | 0 ns | setup +0.093 (func), hold +0.179 | setup +3.661, hold +0.080 (func and scan) | own flat timing | met |
-| Clock insertion, from the clk_core pad | 3.5 ns | 3.102 | 1.427 | own clock report | met |
-| Clock window over all sink groups | 0.6 ns | 0.589 | 0.272 | own clock report | met, by 0.011 ns at the slow corner |
-| Hold-buffer area | under 10% | 1.30% goral_chip, 0.61% goral_qe | | own hold-buffer script | met |
+| goral_qe setup and hold, func and scan | 0 ns | setup +0.227, hold +0.293 | setup +2.344, hold +0.122 | goral_qe sign-off | met |
+| goral_chip setup, func and scan | 0 ns | +0.171 (func, in_clk at 15.150 ns), +17.122 (scan) | +3.690 (func), +18.537 (scan) | goral_chip sign-off | met |
+| goral_chip hold, func and scan | 0 ns | +0.173 | +0.080 (func and scan) | goral_chip sign-off | met |
+| Clock-pin slew, typical corner | 150 ps | 113.0 ps, none over | | goral_chip sign-off | met |
+| Flat timing, both levels, both modes | 0 ns | setup +0.171 (func), hold +0.173 | setup +3.690, hold +0.080 (func and scan) | own flat timing | met |
+| Clock insertion, from the clk_core pad | 3.5 ns | 3.097 | 1.429 | own clock report | met |
+| Clock window over all sink groups | 0.6 ns | 0.583 | 0.275 | own clock report | met, by 0.017 ns at the slow corner |
+| Hold-buffer area | under 10% | 1.29% goral_chip, 0.61% goral_qe | | own hold-buffer script | met |
 | CBR latency | 24 cycles | idle egress bus: 20 in the RTL bench, the latency script's bound on it not measured apart; busy bus: 46 in the RTL bench, latency script 48 slow, 47 fast | | own latency script, bench figure | missed under load |
 | Cell order of each circuit | admission order, also into class 0 | test=order: 3 of 3 cases in order | | bench | met in RTL |
 | Ingress and egress rate | 3.70 cells/us | 3.7029 and 3.7029 | | bench figures | met in RTL |
 | Static IR drop, full load | 2.0% chip, 1.0% goral_qe | 0.814% VDD, 0.599% VSS (goral_chip); 0.415%, 0.159% (goral_qe) | | own power script (goral_qe sign-off: 0.063%) | met by the stand-in |
-| Power, full load | | 97.54 mW for the chip with goral_qe's 15.37 mW | | own power script | reported |
+| Power, full load | | 97.53 mW for the chip with goral_qe's 15.37 mW | | own power script | reported |
 | Cells, both levels | about 30,000 | 17,567 goral_chip and 14,534 goral_qe after synthesis | | sign-off figures | met |
 | Utilization | 52% | 52.7% placed, 55.6% routed (reported) | | own utilization script | met |
 | DRC and LVS | no marker | 0 markers, LVS pass | | sign-off | met |
-| Antennas, sign-off's check | no net over a rule | none over a rule (twelfth clean build: 20 nets into goral_qe's inputs) | | goral_chip sign-off | met |
-| Antenna ratio with diodes counted per layer | no gate over the kit's rules | 0 gate shapes over a rule on the chip's GDS (twelfth clean build: 4 shapes, worst 258.9) | | own antenna_strict script | met |
+| Antennas, sign-off's check | no net over a rule | none over a rule (twelfth clean build, without the boundary diodes: 20 nets into goral_qe's inputs) | | goral_chip sign-off | met |
+| Antenna ratio with diodes counted per layer | no gate over the kit's rules | 0 gate shapes over a rule on the chip's GDS (twelfth clean build, without the boundary diodes: 4 shapes, worst 258.9) | | own antenna_strict script | met |
 | Area by flow stage | every added cell classified | pass; routed chip 55.63% against the floorplan's 52.30% | | own area report | met |
 | Gate-level runs | every run passes | 24 of 24 on the synthesized and final netlists | | own gate-level runs; sign-off's check fails on its own race | met by the stand-in |
 | Scan | eight chains | 8 chains of 864, 865, 864, 864, 865, 864, 1,034 and 1,033 flops (7,253), shifted on both final databases | | own scan shift simulation | met |
@@ -146,10 +147,9 @@ Faults of the sign-off command, each with its stand-in:
   it; the project's full-load power script (the workload on the final
   netlists, a SAIF of the measured window, analyze_power_grid from the
   supply pads) stands in. These rows were tried again with sign-off 1.6d
-  on the third clean build's databases, on the clock-region run's and in
-  the fifth to eighth and the tenth to twelfth clean builds and the
-  thirteenth build, and failed
-  as before.
+  on the third clean build's databases, on the clock-region run's, in
+  the fifth to eighth and the tenth to fourteenth clean builds and in the
+  thirteenth build, and failed as before.
 - goral_qe's mutant check gates an SRAM's clock pin when it draws a mutant
   inside the SRAM wrapper, and its zero-delay run then takes the macro's
   clock edge after the registers that drive it. The three SRAM wrappers
@@ -217,8 +217,9 @@ check with its bad-input cases, goral_chip's synthesis, and `signoff run
 --early` on both levels. It took 7 min 31 s on a clean clone of commit
 0a1fc09, with an empty HOME, with nothing else running.
 
-Full build and sign-off, from a clean checkout (5 h 09 min on this machine
-at commit 7700da4, 4 h 05 min at commit a5d8f0c and 4 h 06 min at commit
+Full build and sign-off, from a clean checkout (4 h 32 min on this
+machine at commit 089c407, not counting the interruption; 5 h 09 min at
+commit 7700da4, 4 h 05 min at commit a5d8f0c and 4 h 06 min at commit
 5204511, with goral_qe's
 sign-off beside the chip flow, nine own checks beside goral_chip's sign-off
 and three after it; 3 h 17 min at
@@ -289,7 +290,7 @@ chip to 55.4% in the repair pass (55.3% in the close-out pass).
 | tests/unit | unit tests of goral_qe, the control ring and the chip datapath |
 | constraints | SDC of both levels in the func and scan modes |
 | flow | the Tcl flow library and the per-level setup, floorplan, power grid, clock and ECO scripts |
-| scripts | the project's own checks (signoff/), the scan shift simulation, the hand-off views and pad list (views/), full-load power (power/), area by stage (area/), the wire-model fit (wire_model/), the database order dump of the repeatability record (repeat/) and the antenna probes of goral_qe's inputs (antenna/), the last two outside the build and CI |
+| scripts | the project's own checks (signoff/), the scan shift simulation, the hand-off views and pad list (views/), full-load power (power/), area by stage (area/), the wire-model fit (wire_model/), the database order dump of the repeatability record (repeat/) and the antenna probes of goral_qe's inputs (antenna/), the last two outside the build and CI, run by hand on a build's databases (boundary_diodes.tcl last at commit 089c407, on the fourteenth clean build) |
 | signoff | sign-off configurations, the locked limits and the pending list |
 | doc | the specification (plan.rst and the files it includes), the interface, the design review, the model, the test plan, the sign-off guide, the pad list and the integration notes |
 | runs | the table of runs and a record of each run that decided something |
