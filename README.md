@@ -214,8 +214,8 @@ on goral_chip and `--only lock,design` on goral_qe, the goral_qe flow through
 global placement with its gates (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies), the floorplan and scan
 check with its bad-input cases, goral_chip's synthesis, and `signoff run
---early` on both levels. It took 7 min 31 s on a clean clone of commit
-0a1fc09, with an empty HOME, with nothing else running.
+--early` on both levels. It took 7 min 25 s on a clean clone of commit
+7e8cd3f, with an empty HOME, with nothing else running.
 
 Full build and sign-off, from a clean checkout (4 h 32 min on this
 machine at commit 089c407, not counting the interruption; 5 h 09 min at
