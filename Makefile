@@ -107,6 +107,7 @@ ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 
 ci-units:
+	python3 -m pytest -q -p no:cacheprovider tests/signoff
 	tests/unit/qe/run.sh
 	tests/unit/ring/run.sh
 	tests/unit/chip/run.sh 4

@@ -68,7 +68,7 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 # plan's side of 2390 um is kept as 2390.4 x 2388.96 um (4980 sites, 632
 # rows, 5.711 mm2), which reads 52.9%. Each side of the pad ring takes 70 um
 # of seal-ring offset, 70 um of bond pad and 180 um of pad, 320 um in all,
-# and 34.8 um between the pads and the core hold the 26 um core ring. The
+# and 34.8 um between the pads and the core hold the 29 um core ring. The
 # die is then 2390.4 + 2 x (320 + 34.8) = 3100 um a side. The pad ring alone
 # would need 24 x 80 um of pads, 2 x 180 um of corners and 2 x 140 um of
 # offset, 2560 um, so utilization sets the die.

@@ -13,8 +13,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core ring
+# The kit's recommended rule TM2.bR asks 5.0 um beside a TopMetal2 line
+# wider than 5.0 um over a parallel run of more than 50 um. The two 10 um
+# bands run beside each other along every side, so they are 5.0 um apart.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 2.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 4.0 -connect_to_pads
 
 # Core straps
