@@ -789,6 +789,34 @@ goral_qe's own GDS, which has no chip wire on its pins and so shows only
 what lies inside it. The chip's run takes about 25 minutes with four
 threads.
 
+TopMetal2 space beside wide lines
+---------------------------------
+
+The kit's recommended rule TM2.bR (the design rule manual, section 5.25)
+asks 5.0 um between a TopMetal2 line and any line wider than 5.0 um where
+the two run side by side for more than 50 um. Sign-off's DRC runs the kit's
+deck, and in KLayout 0.30.8 that deck's TM2.bR flags no pair of wide lines:
+it separates all TopMetal2 from the wide part of TopMetal2, and the wide
+shape's own copy in the first input shields the pair. Run alone with
+``--table topmetal2``, the kit's deck passes two 10 um lines 2 um apart over
+100 um.
+
+The project's runset ``scripts/signoff/tm2_wide_space.drc`` states the rule
+with a transparent separation, so that no shape shields a pair; it is
+therefore stricter than the rule where a third shape lies between two
+lines. goral_chip's sign-off configuration names it under ``[decks] own``,
+so sign-off's DRC runs it on the chip's GDS (with seal ring and fill, and
+goral_qe's and the pads' layouts inside) and lists each broken rule as the
+item ``own/tm2_wide_space/TM2.bR``. ``scripts/signoff/tm2_wide_space.py``
+runs the same runset on any GDS (``--gds``, ``--top``); it fails when
+KLayout stops or passes its time-out, when the report lacks the rule or
+holds a marker that it cannot read, and when any pair is found, and lists
+each pair by the centre of its two edges, in microns of the top cell.
+``tests/signoff/test_tm2_wide_space.py``, run in CI, draws small layouts and
+sees the script fail on wide lines 2.0 and 4.99 um apart, on a 2 um line
+2 um beside a wide one and on a missing GDS, and pass at 5.0 um, on a
+40 um run and on two 4 um lines 2 um apart.
+
 Test cases
 ----------
 

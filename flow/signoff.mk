@@ -28,7 +28,6 @@ define own_check_steps
 	$(SIGNOFF_STEP) power $(OWN_CHECKS_ENV) python3 $(CURDIR)/scripts/power/run.py --jobs 2 --threads 2 --out $(OWN_CHECKS_OUT)/power
 	$(SIGNOFF_STEP) area $(MAKE) --no-print-directory area-report CHIP_VARIANT=$(CHIP_VARIANT) QE_VARIANT=$(QE_VARIANT) AREA_OUT=$(OWN_CHECKS_OUT)/area
 	$(SIGNOFF_STEP) antenna_strict $(OWN_CHECKS_ENV) python3 $(SIGNOFF_SCRIPTS)/antenna_strict.py --level goral_chip --threads 4
-	$(SIGNOFF_STEP) tm2_wide_space $(OWN_CHECKS_ENV) python3 $(SIGNOFF_SCRIPTS)/tm2_wide_space.py --threads 4
 endef
 
 .PHONY: own-checks own-check-steps own-check-steps-after-signoff signoff

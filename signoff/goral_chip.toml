@@ -8,6 +8,11 @@ qe_views = "build/flow/goral_qe/views"
 qe_results = "build/flow/goral_qe/results/ihp-sg13g2/goral_qe/base"
 chip_results = "build/flow/goral_chip/results/ihp-sg13g2/goral_chip/base"
 
+# The kit's rule TM2.bR as its design rule manual states it; the kit's own
+# deck does not flag wide lines side by side (scripts/signoff/tm2_wide_space.drc)
+[decks]
+own = ["scripts/signoff/tm2_wide_space.drc"]
+
 # the GDS with its seal ring and fill, from make chip-gds
 [files]
 synth = "$chip_results/1_2_yosys.v"

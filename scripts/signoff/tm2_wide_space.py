@@ -8,11 +8,12 @@ from pathlib import Path
 
 import inputs
 
-# Sign-off's DRC runs the kit's deck, whose TM2.bR flags no pair of wide
-# lines (see tm2_wide_space.drc). This check runs the rule as the kit's
-# design rule manual states it, with the project's own runset, on the
-# chip's GDS, which holds goral_qe's and the pads'. A marker is listed with
-# the centre of its pair, in microns of the top cell.
+# The kit's deck flags no pair of wide lines side by side (see
+# tm2_wide_space.drc). goral_chip's sign-off runs the project's runset as
+# an own deck; this script runs the same runset on any GDS, by default the
+# chip's, which holds goral_qe's and the pads', and is what the tests in
+# tests/signoff judge. A marker is listed with the centre of its pair, in
+# microns of the top cell.
 RUNSET = Path(__file__).resolve().parent / "tm2_wide_space.drc"
 
 parser = argparse.ArgumentParser(description="Check TopMetal2 space beside wide lines (TM2.bR) on a GDS.")
