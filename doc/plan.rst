@@ -334,6 +334,11 @@ for goral_chip and 1.0% for goral_qe.
      - 4.0
      - 75.6
      - TopMetal1 and the core ring
+   * - Core ring (goral_chip)
+     - TopMetal1 vertical, TopMetal2 horizontal
+     - 10.0, the VDD and VSS bands 5.0 um apart (the kit's TM2.bR)
+     - one band per net, 4.0 um from the core
+     - the straps and the supply pads
 
 Metal5 runs the same way as the rails, so a strap cannot be joined to the
 rail beneath it. Each strap is centred in its row, 0.97 um clear of both

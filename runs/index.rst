@@ -679,3 +679,13 @@ of each run is beside this table.
      - 0
      - 0 markers, LVS pass
      - 619,950
+   * - clean_build_15
+     - 840ad6c (core ring bands 5.0 um apart; TM2.bR runset in goral_chip's sign-off)
+     - both
+     - make signoff: goral_qe SIGNOFF PASS, 28 passed; goral_chip SIGNOFF OPEN, 26 passed, open gatesim, power, ir (the command's faults) and goals; TM2.bR 0 pairs; antenna checks and clock window pass
+     - +0.121
+     - 0.000
+     - +0.081 fast (func and scan)
+     - 0
+     - 0 markers, LVS pass
+     - 619,926

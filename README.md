@@ -14,26 +14,38 @@ second.
 
 The picture shows goral_chip as routed in the fourteenth clean build
 (runs/clean_build_14.rst): the seven line-slice SRAMs in three rows, goral_qe in
-the north-east, and the 96 pads.
+the north-east, and the 96 pads. It was not redrawn for the fifteenth, which
+differs from it only in the core ring's spacing.
 
 ## Status
 
 The design is not signed off. goral_qe signs off. goral_chip's sign-off is
 OPEN: three rows wait on faults of the sign-off command, and one, the CBR
 latency under load, is a miss of the design, all in signoff/pending. The
-figures below come from the fourteenth clean build (`make signoff` on a
-clean checkout of commit 089c407, runs/clean_build_14.rst), unless a row
-names another run. That build was interrupted once, after both layouts
-were complete, and its remaining steps were run on the same commit and
-build folder (the record says which).
+figures below come from the fifteenth clean build (`make signoff` on a
+clean checkout of commit 840ad6c, run from start to end,
+runs/clean_build_15.rst), unless a row names another run.
 
-- goral_qe: SIGNOFF PASS, 28 passed, as in the third to twelfth clean
+- goral_qe: SIGNOFF PASS, 28 passed, as in the third to fourteenth clean
   builds.
 - goral_chip: SIGNOFF OPEN, 26 passed; open gatesim, power and ir (faults
   of the command, each with its stand-in below) and goals. Setup and hold
   in both modes at every corner pass with in_clk timed at 66 MHz, as do
-  the antenna check, clock-pin slew (113.0 ps at the typical corner), the
-  electrical limits, the power grid, DRC (0 markers), LVS and levels.
+  the antenna check, clock-pin slew, the electrical limits, the power
+  grid, DRC (0 markers, with the project's TM2.bR runset), LVS and levels.
+- TopMetal2 beside wide lines (the kit's rule TM2.bR,
+  goral_chip:drc:rule/TM2.bR) is met. The core ring's two 10 um TopMetal2
+  bands now run 5.0 um apart (2.0 um up to the fourteenth clean build,
+  with a marker at the middle of the south and north sides). The kit's
+  deck, which sign-off's DRC runs, flags no pair of wide lines side by
+  side in KLayout 0.30.8, so goral_chip's sign-off also runs the project's
+  runset scripts/signoff/tm2_wide_space.drc (doc/signoff.rst, TopMetal2
+  space beside wide lines). On this build it found no pair, nor did the
+  script on the chip's GDS (4,671 TopMetal2 shapes, 254 wide). Whether
+  the kit's deck, as sign-off runs it, misses its other recommended rules
+  in the same way was not examined; of them, only Pad.fR concerns shapes
+  that this chip has, and the command notes its markers inside the kit's
+  pads.
 - The CBR latency misses 24 cycles under load. A class 0 cell that finds
   class 0 empty waits for the cell on the egress bus, which is sent as 14
   consecutive words and never cut. With the egress bus idle the worst is
@@ -57,7 +69,8 @@ The make's summary therefore reads NOT SIGNED OFF.
 
 Closed on this build: setup and hold in both modes at every corner
 (in_clk at 15.150 ns), clock insertion and window at both corners,
-clock-pin slew, the electrical limits, placement, routing, DRC, LVS,
+clock-pin slew, the electrical limits, placement, routing, DRC with the
+kit's TM2.bR, LVS,
 extraction, crossings, antennas (sign-off's and the per-layer check), the
 power grid, utilization of the placed chip, the hold-buffer area, the cell
 order of every circuit (test=order) and the egress rate. Open, in
@@ -66,22 +79,21 @@ its stand-in, and the CBR latency under load (goals and latency).
 
 Weaknesses that stay:
 
-- goral_chip's setup margin is small: +0.171 ns at the slow corner, on the
+- goral_chip's setup margin is small: +0.121 ns at the slow corner, on the
   ingress paths from the pads into the FIFO storage at 66 MHz. The scan
   mode's hold repair delays the same pad nets, because the storage flops' D
   pins are also timed in scan mode, where scan_en holds them unused; the
   second extraction read -0.800 ns after the scan hold repair, and the
-  third +0.171 ns (runs/clean_build_14.rst).
-- The slow corner's clock window passes by 0.017 ns (0.583 ns). The out_clk
+  third +0.171 ns in the fourteenth clean build (runs/clean_build_14.rst);
+  the fifteenth ends at +0.121 ns.
+- The slow corner's clock window passes by 0.016 ns (0.584 ns). The out_clk
   pad input, its earliest point, is balanced on the global route, whose
   estimate of it was 0.388 ns later than the extraction in the thirteenth
   build (runs/build_13.rst, Clock).
-- goral_qe's enq_valid input keeps its nearest boundary diode 74.2 um
-  away, against the guard's 30 um; the cause was not traced. The
-  per-layer antenna check passes at that pin.
-- The fourteenth clean build was resumed once after an interruption, so
-  it did not run as one `make signoff` from start to end; both layouts
-  were complete before the interruption.
+- goral_qe's enq_valid input kept its nearest boundary diode 74.2 um
+  away in the fourteenth clean build, against the guard's 30 um; the cause
+  was not traced, and the distance was not measured on the fifteenth. The
+  per-layer antenna check passes at that pin in both.
 - goral_qe's worst path, its accounting occupancy counter to the control
   read data, keeps +0.227 ns.
 - The flow and sign-off read the platform's cell Liberty revision 0.1.3.
@@ -109,21 +121,22 @@ Weaknesses that stay:
 | goral_qe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | | sign-off | met |
 | goral_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open gatesim, power, ir (tool faults), goals | | sign-off | open |
 | goral_qe setup and hold, func and scan | 0 ns | setup +0.227, hold +0.293 | setup +2.344, hold +0.122 | goral_qe sign-off | met |
-| goral_chip setup, func and scan | 0 ns | +0.171 (func, in_clk at 15.150 ns), +17.122 (scan) | +3.690 (func), +18.537 (scan) | goral_chip sign-off | met |
-| goral_chip hold, func and scan | 0 ns | +0.173 | +0.080 (func and scan) | goral_chip sign-off | met |
-| Clock-pin slew, typical corner | 150 ps | 113.0 ps, none over | | goral_chip sign-off | met |
-| Flat timing, both levels, both modes | 0 ns | setup +0.171 (func), hold +0.173 | setup +3.690, hold +0.080 (func and scan) | own flat timing | met |
-| Clock insertion, from the clk_core pad | 3.5 ns | 3.097 | 1.429 | own clock report | met |
-| Clock window over all sink groups | 0.6 ns | 0.583 | 0.275 | own clock report | met, by 0.017 ns at the slow corner |
+| goral_chip setup, func and scan | 0 ns | +0.121 (func, in_clk at 15.150 ns), +17.134 (scan) | +3.671 (func), +18.548 (scan) | goral_chip sign-off | met |
+| goral_chip hold, func and scan | 0 ns | +0.179 | +0.081 (func and scan) | goral_chip sign-off | met |
+| Clock-pin slew, typical corner | 150 ps | 119.9 ps, none over | | goral_chip sign-off | met |
+| Flat timing, both levels, both modes | 0 ns | setup +0.121 (func), hold +0.179 | setup +3.671, hold +0.081 (func and scan) | own flat timing | met |
+| Clock insertion, from the clk_core pad | 3.5 ns | 3.093 | 1.428 | own clock report | met |
+| Clock window over all sink groups | 0.6 ns | 0.584 | 0.280 | own clock report | met, by 0.016 ns at the slow corner |
 | Hold-buffer area | under 10% | 1.29% goral_chip, 0.61% goral_qe | | own hold-buffer script | met |
 | CBR latency | 24 cycles | idle egress bus: 20 in the RTL bench, the latency script's bound on it not measured apart; busy bus: 46 in the RTL bench, latency script 48 slow, 47 fast | | own latency script, bench figure | missed under load |
 | Cell order of each circuit | admission order, also into class 0 | test=order: 3 of 3 cases in order | | bench | met in RTL |
 | Ingress and egress rate | 3.70 cells/us | 3.7029 and 3.7029 | | bench figures | met in RTL |
-| Static IR drop, full load | 2.0% chip, 1.0% goral_qe | 0.814% VDD, 0.599% VSS (goral_chip); 0.415%, 0.159% (goral_qe) | | own power script (goral_qe sign-off: 0.063%) | met by the stand-in |
+| Static IR drop, full load | 2.0% chip, 1.0% goral_qe | 0.833% VDD, 0.599% VSS (goral_chip); 0.415%, 0.159% (goral_qe) | | own power script (goral_qe sign-off: 0.063%) | met by the stand-in |
 | Power, full load | | 97.53 mW for the chip with goral_qe's 15.37 mW | | own power script | reported |
 | Cells, both levels | about 30,000 | 17,567 goral_chip and 14,534 goral_qe after synthesis | | sign-off figures | met |
 | Utilization | 52% | 52.7% placed, 55.6% routed (reported) | | own utilization script | met |
 | DRC and LVS | no marker | 0 markers, LVS pass | | sign-off | met |
+| TopMetal2 beside wide lines (kit rule TM2.bR) | 5.0 um beside a line over 5.0 um wide, run over 50 um | 0 pairs (the fourteenth clean build's core ring, bands 2.0 um apart, broke it at the middle of the south and north sides) | | project's runset in goral_chip's sign-off DRC | met |
 | Antennas, sign-off's check | no net over a rule | none over a rule (twelfth clean build, without the boundary diodes: 20 nets into goral_qe's inputs) | | goral_chip sign-off | met |
 | Antenna ratio with diodes counted per layer | no gate over the kit's rules | 0 gate shapes over a rule on the chip's GDS (twelfth clean build, without the boundary diodes: 4 shapes, worst 258.9) | | own antenna_strict script | met |
 | Area by flow stage | every added cell classified | pass; routed chip 55.63% against the floorplan's 52.30% | | own area report | met |
@@ -148,7 +161,7 @@ Faults of the sign-off command, each with its stand-in:
   netlists, a SAIF of the measured window, analyze_power_grid from the
   supply pads) stands in. These rows were tried again with sign-off 1.6d
   on the third clean build's databases, on the clock-region run's, in
-  the fifth to eighth and the tenth to fourteenth clean builds and in the
+  the fifth to eighth and the tenth to fifteenth clean builds and in the
   thirteenth build, and failed as before.
 - goral_qe's mutant check gates an SRAM's clock pin when it draws a mutant
   inside the SRAM wrapper, and its zero-delay run then takes the macro's
@@ -214,11 +227,13 @@ on goral_chip and `--only lock,design` on goral_qe, the goral_qe flow through
 global placement with its gates (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies), the floorplan and scan
 check with its bad-input cases, goral_chip's synthesis, and `signoff run
---early` on both levels. It took 7 min 25 s on a clean clone of commit
-7e8cd3f, with an empty HOME, with nothing else running.
+--early` on both levels, and the tests of the TM2.bR runset
+(tests/signoff). It took 7 min 47 s on a clean clone of commit 840ad6c,
+with an empty HOME, beside goral_qe's flow of a clean build.
 
-Full build and sign-off, from a clean checkout (4 h 32 min on this
-machine at commit 089c407, not counting the interruption; 5 h 09 min at
+Full build and sign-off, from a clean checkout (3 h 37 min on this
+machine at commit 840ad6c; 4 h 32 min at commit 089c407, not counting an
+interruption; 5 h 09 min at
 commit 7700da4, 4 h 05 min at commit a5d8f0c and 4 h 06 min at commit
 5204511, with goral_qe's
 sign-off beside the chip flow, nine own checks beside goral_chip's sign-off
