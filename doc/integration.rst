@@ -11,6 +11,11 @@ which items are still open. The behaviour at the pads is specified in
 *Goral-QM interface*, and the partition's port contract in *Queue engine
 partition interface*.
 
+Every figure in these notes comes from the sixteenth clean build: ``make
+signoff`` on a clean checkout of commit @COMMIT@
+(runs/clean_build_16.rst), then ``make views`` and ``make views-compare``
+on its databases.
+
 Hand-off views
 --------------
 
@@ -96,17 +101,14 @@ fewer connected pins through the abstract than in the netlist. The eight
 sessions take about 2 minutes, and the table is written to
 build/views_dev/compare/summary.txt.
 
-In the eleventh clean build of release 1.3 (runs/clean_build_11.rst, commit
-a5d8f0c, ``make views`` then ``make views-compare`` on its databases; not
-run on the twelfth, thirteenth or fourteenth build, both sessions
-on the platform's cell Liberty), the whole chip's worst setup and hold
-slack were the same in both sessions in every mode and corner but one:
-func setup at the slow corner read +0.245 ns with the model and +0.228 ns
-with the netlists. The netlist session also times the paths inside
-goral_qe, and its worst is goral_qe's own accounting path, which goral_qe's
-sign-off reads at +0.227 ns; the model holds no internal path. At the
-boundary the model differed from the netlist by the amounts below (model
-minus netlist, so a positive figure is optimistic).
+The whole chip's worst setup and hold slack were the same in both
+sessions in every mode and corner: func setup +0.127 ns and hold
++0.186 ns at the slow corner, +3.669 ns and +0.081 ns at the fast corner.
+The netlist session also times the paths inside goral_qe; their worst,
+goral_qe's accounting path at +0.227 ns, has more slack than the chip's
+worst. The model holds no internal path. At the boundary the model
+differed from the netlist by the amounts below (model minus netlist, so a
+positive figure is optimistic).
 
 .. list-table:: Boundary slack, model minus netlist (ns)
    :header-rows: 1
@@ -117,34 +119,31 @@ minus netlist, so a positive figure is optimistic).
      - Out of goral_qe, setup
      - Out of goral_qe, hold
    * - func, slow
-     - +0.210
-     - +0.089
-     - -0.172
-     - +0.104
+     - +0.253
+     - +0.053
+     - -0.160
+     - +0.123
    * - scan, slow
-     - +0.210
-     - +0.089
-     - -0.124
-     - +0.104
+     - +0.253
+     - +0.053
+     - -0.145
+     - +0.123
    * - func, fast
-     - +0.093
-     - +0.051
-     - -0.066
-     - +0.040
+     - +0.115
+     - +0.034
+     - -0.075
+     - +0.052
    * - scan, fast
-     - +0.094
-     - +0.051
-     - -0.048
-     - +0.040
+     - +0.115
+     - +0.034
+     - -0.060
+     - +0.052
 
-In the netlist session the worst boundary slacks were 5.136 ns setup into
-goral_qe (func, slow) and 0.178 ns hold out of it (func and scan, fast). The
-model is up to 0.104 ns optimistic on hold out of goral_qe, so judge hold
+In the netlist session the worst boundary slacks were 5.234 ns setup into
+goral_qe (func, slow) and 0.234 ns hold out of it (func and scan, fast). The
+model is up to 0.123 ns optimistic on hold out of goral_qe, so judge hold
 at the boundary on the netlists. The cause of the difference was not
-analysed. The tenth and eighth clean builds (runs/clean_build_10.rst,
-runs/clean_build_8.rst) had given differences of the same sign and size
-(up to +0.212 and +0.182 ns into goral_qe on setup, and +0.106 and
-+0.101 ns out of it on hold).
+analyzed.
 
 Pads and board timing
 ---------------------
@@ -175,11 +174,9 @@ receivers. Each side of the ring has one pad each of IOVDD, VDD, VSS and
 IOVSS at positions 11 to 14. Bond all 16 and decouple each pair at its
 leads.
 
-The figures below come from the fourteenth clean build
-(runs/clean_build_14.rst),
-with the activity of the testbench's sustained workload on the final
-netlists, at the slow corner. The typical and fast corners and the IOVDD
-supply were not analyzed.
+The figures below are at the slow corner, with the activity of the
+testbench's sustained workload on the final netlists. The typical and fast
+corners and the IOVDD supply were not analyzed.
 
 .. list-table::
    :header-rows: 1
@@ -188,10 +185,10 @@ supply were not analyzed.
      - goral_chip (with goral_qe)
      - goral_qe
    * - VDD power, workload
-     - 97.53 mW
+     - 97.54 mW
      - 15.37 mW
    * - Static drop on VDD, of 1.08 V
-     - 0.814% (limit 2.0%)
+     - 0.835% (limit 2.0%)
      - 0.415% (limit 1.0%)
    * - Static drop on VSS, of 1.08 V
      - 0.599% (limit 2.0%)
@@ -279,7 +276,7 @@ test and rst_n at 1, because in scan mode rst_n resets every flop directly.
 scan_en at 1 shifts. clk_core is the shift clock at 25 MHz, and in_clk and
 ring_clk are unused. Leaving scan mode needs a chip reset.
 
-.. list-table:: Chains in goral_chip and goral_qe, twelfth clean build
+.. list-table:: Chains in goral_chip and goral_qe
    :header-rows: 1
 
    * - Chain
@@ -328,13 +325,10 @@ ring_clk are unused. Leaving scan mode needs a chip reset.
      - 1,033
      - 0
 
-The lengths of chains 0 to 5 are the ``scan_chains`` property of the chip's
-final database, and those of chains 6 and 7, which run through goral_qe, are
-the ones that the scan shift simulation measured on the final netlists, both
-in the twelfth clean build (runs/clean_build_12.rst), and the scan shift
-simulation measured the same eight lengths in the fourteenth clean build
-(runs/clean_build_14.rst). The lockup latches are transparent and add no
-cycle. A full load takes one 40 ns cycle for each flop of the longest chain.
+The lengths are those that the scan shift simulation measured on the final
+netlists; for chains 0 to 5 they equal the ``scan_chains`` property of the
+chip's final database, which lists the lockup latches apart. The lockup
+latches are transparent and add no cycle. A full load takes one 40 ns cycle for each flop of the longest chain.
 
 Drive every tester input, the chain inputs included, within 8.0 ns after
 the rising edge of clk_core, and hold it until the next rising edge. Strobe
@@ -402,20 +396,17 @@ Clock report
 
 The clock per sink group, at the slow and fast corners, is in the clock
 report page (clock_report.rst), which ``scripts/signoff/clock_report.py``
-generated from the fourteenth clean build (runs/clean_build_14.rst). The
-insertion limit is 3.5 ns and the window limit 0.6 ns. Both are met:
-insertion 3.097 ns slow and 1.429 ns fast, and the window 0.583 ns slow,
-from the out_clk pad input to goral_qe's circuit SRAM, and 0.275 ns fast. The
-out_clk divider is tapped early and counts for insertion only; the out_clk
+wrote for this build. The insertion limit is 3.5 ns and the window limit
+0.6 ns. Both are met: insertion 3.108 ns slow and 1.438 ns fast, and the
+window 0.582 ns slow, from the out_clk pad input to goral_qe's circuit
+SRAM, and 0.273 ns fast. The out_clk divider is tapped early and counts for insertion only; the out_clk
 pad input stands in the window for it.
 
 Open items
 ----------
 
-These items of the sign-off pending list stand for both levels of the
-fourteenth clean build (runs/clean_build_14.rst, commit 089c407), whose
-every other sign-off check passed at both levels.
-Where sign-off cannot judge an item, the figure is the one that stands in
+These items of the sign-off pending list stand open for this build, whose
+every other sign-off check passed at both levels. Where sign-off cannot judge an item, the figure is the one that stands in
 for it.
 
 .. list-table::
@@ -431,10 +422,10 @@ for it.
      - None.
    * - Power and IR drop
      - Sign-off's power and IR checks take their activity from that run and
-       fail with it. The project's full-load script stands in: 97.53 mW at the
-       slow corner for the chip with goral_qe's 15.37 mW, static drop 0.814% on VDD
-       and 0.599% on VSS (goral_chip) and 0.415% and 0.159% (goral_qe) of
-       1.08 V, on the fourteenth clean build.
+       fail with it. The project's full-load script stands in: 97.54 mW
+       at the slow corner for the chip with goral_qe's 15.37 mW, static
+       drop 0.835% on VDD and 0.599% on VSS (goral_chip) and 0.415% and
+       0.159% (goral_qe) of 1.08 V.
      - Use these figures for the supply design.
    * - CBR latency under load
      - 20 cycles with the egress bus idle, 46 with it busy (the testbench's

@@ -689,3 +689,13 @@ of each run is beside this table.
      - 0
      - 0 markers, LVS pass
      - 619,926
+   * - clean_build_16
+     - b9b0446 (same design files as clean_build_15), then make views and make views-compare
+     - both
+     - make signoff: goral_qe SIGNOFF PASS, 28 passed; goral_chip SIGNOFF OPEN, 26 passed, open gatesim, power, ir (the command's faults) and goals; TM2.bR 0 pairs; antenna checks and clock window pass
+     - +0.126
+     - 0.000
+     - +0.080 fast (func and scan)
+     - 0
+     - 0 markers, LVS pass
+     - 619,995

@@ -10,24 +10,23 @@ admits or discards each cell against its pools, and schedules the egress.
 The core clock is 103.68 MHz, and each bus carries 3.70 million cells per
 second.
 
-![Routed goral_chip of the fourteenth clean build](runs/clean_build_14.png)
+![Routed goral_chip of the sixteenth clean build](runs/clean_build_16.png)
 
-The picture shows goral_chip as routed in the fourteenth clean build
-(runs/clean_build_14.rst): the seven line-slice SRAMs in three rows, goral_qe in
-the north-east, and the 96 pads. It was not redrawn for the fifteenth, which
-differs from it only in the core ring's spacing.
+The picture shows goral_chip as routed in the sixteenth clean build
+(runs/clean_build_16.rst): the seven line-slice SRAMs in three rows, goral_qe in
+the north-east, and the 96 pads.
 
 ## Status
 
 The design is not signed off. goral_qe signs off. goral_chip's sign-off is
 OPEN: three rows wait on faults of the sign-off command, and one, the CBR
 latency under load, is a miss of the design, all in signoff/pending. The
-figures below come from the fifteenth clean build (`make signoff` on a
-clean checkout of commit 840ad6c, run from start to end,
-runs/clean_build_15.rst), unless a row names another run.
+figures below come from the sixteenth clean build (`make signoff` on a
+clean checkout of commit b9b0446, run from start to end, then `make views`
+and `make views-compare` on its databases, runs/clean_build_16.rst),
+unless a row names another run.
 
-- goral_qe: SIGNOFF PASS, 28 passed, as in the third to fourteenth clean
-  builds.
+- goral_qe: SIGNOFF PASS, 28 passed.
 - goral_chip: SIGNOFF OPEN, 26 passed; open gatesim, power and ir (faults
   of the command, each with its stand-in below) and goals. Setup and hold
   in both modes at every corner pass with in_clk timed at 66 MHz, as do
@@ -35,8 +34,7 @@ runs/clean_build_15.rst), unless a row names another run.
   grid, DRC (0 markers, with the project's TM2.bR runset), LVS and levels.
 - TopMetal2 beside wide lines (the kit's rule TM2.bR,
   goral_chip:drc:rule/TM2.bR) is met. The core ring's two 10 um TopMetal2
-  bands now run 5.0 um apart (2.0 um up to the fourteenth clean build,
-  with a marker at the middle of the south and north sides). The kit's
+  bands run 5.0 um apart. The kit's
   deck, which sign-off's DRC runs, flags no pair of wide lines side by
   side in KLayout 0.30.8, so goral_chip's sign-off also runs the project's
   runset scripts/signoff/tm2_wide_space.drc (doc/signoff.rst, TopMetal2
@@ -57,8 +55,7 @@ runs/clean_build_15.rst), unless a row names another run.
   (flow/goral_chip/boundary.tcl), and adds the missing ones after each
   repair that buffers these nets. On this clean build sign-off's antenna
   check finds no net over a rule, and the project's per-layer check of the
-  chip's GDS no gate (the twelfth clean build, without the guard: 20 nets
-  and 4 gate shapes, 258.9 at goral_qe's ctl_wdata[53]).
+  chip's GDS no gate.
 - The project's own checks: eleven of twelve passed (hold buffers,
   utilization, four-state run, gate-level runs, scan netlists and shift,
   power, area report, per-layer antennas, flat timing, clock report). The
@@ -79,21 +76,18 @@ its stand-in, and the CBR latency under load (goals and latency).
 
 Weaknesses that stay:
 
-- goral_chip's setup margin is small: +0.121 ns at the slow corner, on the
+- goral_chip's setup margin is small: +0.126 ns at the slow corner, on the
   ingress paths from the pads into the FIFO storage at 66 MHz. The scan
   mode's hold repair delays the same pad nets, because the storage flops' D
-  pins are also timed in scan mode, where scan_en holds them unused; the
-  second extraction read -0.800 ns after the scan hold repair, and the
-  third +0.171 ns in the fourteenth clean build (runs/clean_build_14.rst);
-  the fifteenth ends at +0.121 ns.
-- The slow corner's clock window passes by 0.016 ns (0.584 ns). The out_clk
+  pins are also timed in scan mode, where scan_en holds them unused.
+- The slow corner's clock window passes by 0.018 ns (0.582 ns). The out_clk
   pad input, its earliest point, is balanced on the global route, whose
   estimate of it was 0.388 ns later than the extraction in the thirteenth
   build (runs/build_13.rst, Clock).
 - goral_qe's enq_valid input kept its nearest boundary diode 74.2 um
   away in the fourteenth clean build, against the guard's 30 um; the cause
-  was not traced, and the distance was not measured on the fifteenth. The
-  per-layer antenna check passes at that pin in both.
+  was not traced, and the distance was not measured on this build. The
+  per-layer antenna check passes at that pin.
 - goral_qe's worst path, its accounting occupancy counter to the control
   read data, keeps +0.227 ns.
 - The flow and sign-off read the platform's cell Liberty revision 0.1.3.
@@ -121,24 +115,24 @@ Weaknesses that stay:
 | goral_qe sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | | sign-off | met |
 | goral_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open gatesim, power, ir (tool faults), goals | | sign-off | open |
 | goral_qe setup and hold, func and scan | 0 ns | setup +0.227, hold +0.293 | setup +2.344, hold +0.122 | goral_qe sign-off | met |
-| goral_chip setup, func and scan | 0 ns | +0.121 (func, in_clk at 15.150 ns), +17.134 (scan) | +3.671 (func), +18.548 (scan) | goral_chip sign-off | met |
-| goral_chip hold, func and scan | 0 ns | +0.179 | +0.081 (func and scan) | goral_chip sign-off | met |
-| Clock-pin slew, typical corner | 150 ps | 119.9 ps, none over | | goral_chip sign-off | met |
-| Flat timing, both levels, both modes | 0 ns | setup +0.121 (func), hold +0.179 | setup +3.671, hold +0.081 (func and scan) | own flat timing | met |
-| Clock insertion, from the clk_core pad | 3.5 ns | 3.093 | 1.428 | own clock report | met |
-| Clock window over all sink groups | 0.6 ns | 0.584 | 0.280 | own clock report | met, by 0.016 ns at the slow corner |
-| Hold-buffer area | under 10% | 1.29% goral_chip, 0.61% goral_qe | | own hold-buffer script | met |
+| goral_chip setup, func and scan | 0 ns | +0.126 (func, in_clk at 15.150 ns), +17.174 (scan) | +3.669 (func), +18.563 (scan) | goral_chip sign-off | met |
+| goral_chip hold, func and scan | 0 ns | +0.186 | +0.080 (func and scan) | goral_chip sign-off | met |
+| Clock-pin slew, typical corner | 150 ps | 119.0 ps, none over | | goral_chip sign-off | met |
+| Flat timing, both levels, both modes | 0 ns | setup +0.127 (func), hold +0.186 | setup +3.669, hold +0.081 (func and scan) | own flat timing | met |
+| Clock insertion, from the clk_core pad | 3.5 ns | 3.108 | 1.438 | own clock report | met |
+| Clock window over all sink groups | 0.6 ns | 0.582 | 0.273 | own clock report | met, by 0.018 ns at the slow corner |
+| Hold-buffer area | under 10% | 1.30% goral_chip, 0.61% goral_qe | | own hold-buffer script | met |
 | CBR latency | 24 cycles | idle egress bus: 20 in the RTL bench, the latency script's bound on it not measured apart; busy bus: 46 in the RTL bench, latency script 48 slow, 47 fast | | own latency script, bench figure | missed under load |
 | Cell order of each circuit | admission order, also into class 0 | test=order: 3 of 3 cases in order | | bench | met in RTL |
 | Ingress and egress rate | 3.70 cells/us | 3.7029 and 3.7029 | | bench figures | met in RTL |
-| Static IR drop, full load | 2.0% chip, 1.0% goral_qe | 0.833% VDD, 0.599% VSS (goral_chip); 0.415%, 0.159% (goral_qe) | | own power script (goral_qe sign-off: 0.063%) | met by the stand-in |
-| Power, full load | | 97.53 mW for the chip with goral_qe's 15.37 mW | | own power script | reported |
+| Static IR drop, full load | 2.0% chip, 1.0% goral_qe | 0.835% VDD, 0.599% VSS (goral_chip); 0.415%, 0.159% (goral_qe) | | own power script (goral_qe sign-off: 0.063%) | met by the stand-in |
+| Power, full load | | 97.54 mW for the chip with goral_qe's 15.37 mW | | own power script | reported |
 | Cells, both levels | about 30,000 | 17,567 goral_chip and 14,534 goral_qe after synthesis | | sign-off figures | met |
 | Utilization | 52% | 52.7% placed, 55.6% routed (reported) | | own utilization script | met |
 | DRC and LVS | no marker | 0 markers, LVS pass | | sign-off | met |
-| TopMetal2 beside wide lines (kit rule TM2.bR) | 5.0 um beside a line over 5.0 um wide, run over 50 um | 0 pairs (the fourteenth clean build's core ring, bands 2.0 um apart, broke it at the middle of the south and north sides) | | project's runset in goral_chip's sign-off DRC | met |
-| Antennas, sign-off's check | no net over a rule | none over a rule (twelfth clean build, without the boundary diodes: 20 nets into goral_qe's inputs) | | goral_chip sign-off | met |
-| Antenna ratio with diodes counted per layer | no gate over the kit's rules | 0 gate shapes over a rule on the chip's GDS (twelfth clean build, without the boundary diodes: 4 shapes, worst 258.9) | | own antenna_strict script | met |
+| TopMetal2 beside wide lines (kit rule TM2.bR) | 5.0 um beside a line over 5.0 um wide, run over 50 um | 0 pairs | | project's runset in goral_chip's sign-off DRC | met |
+| Antennas, sign-off's check | no net over a rule | none over a rule | | goral_chip sign-off | met |
+| Antenna ratio with diodes counted per layer | no gate over the kit's rules | 0 gate shapes over a rule on the chip's GDS | | own antenna_strict script | met |
 | Area by flow stage | every added cell classified | pass; routed chip 55.63% against the floorplan's 52.30% | | own area report | met |
 | Gate-level runs | every run passes | 24 of 24 on the synthesized and final netlists | | own gate-level runs; sign-off's check fails on its own race | met by the stand-in |
 | Scan | eight chains | 8 chains of 864, 865, 864, 864, 865, 864, 1,034 and 1,033 flops (7,253), shifted on both final databases | | own scan shift simulation | met |
@@ -161,7 +155,7 @@ Faults of the sign-off command, each with its stand-in:
   netlists, a SAIF of the measured window, analyze_power_grid from the
   supply pads) stands in. These rows were tried again with sign-off 1.6d
   on the third clean build's databases, on the clock-region run's, in
-  the fifth to eighth and the tenth to fifteenth clean builds and in the
+  the fifth to eighth and the tenth to sixteenth clean builds and in the
   thirteenth build, and failed as before.
 - goral_qe's mutant check gates an SRAM's clock pin when it draws a mutant
   inside the SRAM wrapper, and its zero-delay run then takes the macro's
@@ -231,8 +225,8 @@ check with its bad-input cases, goral_chip's synthesis, and `signoff run
 (tests/signoff). It took 7 min 47 s on a clean clone of commit 840ad6c,
 with an empty HOME, beside goral_qe's flow of a clean build.
 
-Full build and sign-off, from a clean checkout (3 h 37 min on this
-machine at commit 840ad6c; 4 h 32 min at commit 089c407, not counting an
+Full build and sign-off, from a clean checkout (3 h 46 min on this
+machine at commit b9b0446, 3 h 37 min at commit 840ad6c; 4 h 32 min at commit 089c407, not counting an
 interruption; 5 h 09 min at
 commit 7700da4, 4 h 05 min at commit a5d8f0c and 4 h 06 min at commit
 5204511, with goral_qe's
