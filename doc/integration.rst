@@ -12,7 +12,7 @@ which items are still open. The behaviour at the pads is specified in
 partition interface*.
 
 Every figure in these notes comes from the sixteenth clean build: ``make
-signoff`` on a clean checkout of commit @COMMIT@
+signoff`` on a clean checkout of commit b9b0446
 (runs/clean_build_16.rst), then ``make views`` and ``make views-compare``
 on its databases.
 
@@ -31,7 +31,7 @@ Parasitics are copied from each level's last sign-off run (build/signoff/
 goral_chip and build/signoff/goral_qe, or ``CHIP_SIGNOFF_OUT`` and
 ``QE_SIGNOFF_OUT``). The target stops when that run was made on another
 database or is older than it, so a view never mixes two layouts. Every
-session logs to build/views_dev/logs. The whole target takes about 1.5
+session logs to build/views_dev/logs. The whole target took about 1.7
 minutes.
 
 .. list-table:: Files in build/views/LEVEL

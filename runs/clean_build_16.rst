@@ -167,8 +167,8 @@ netlists (build/views_dev/compare/summary.txt, excerpt, ns):
    func  fast   out_of_qe  hold        0.286        0.234      +0.052
    scan  fast   out_of_qe  setup      26.042       26.102      -0.060
 
-The scan rows not shown equal the func rows of the same corner. No view
-was tagged as a release.
+The scan rows not shown have the differences of the func rows of the same
+corner. No release was tagged from these views.
 
 Not run on this build: the enq_valid diode distance
 (scripts/antenna/boundary_diodes.tcl), the repeatability dump and the

@@ -222,8 +222,8 @@ global placement with its gates (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies), the floorplan and scan
 check with its bad-input cases, goral_chip's synthesis, and `signoff run
 --early` on both levels, and the tests of the TM2.bR runset
-(tests/signoff). It took 7 min 47 s on a clean clone of commit 840ad6c,
-with an empty HOME, beside goral_qe's flow of a clean build.
+(tests/signoff). It took 7 min 42 s on a clean clone of commit f45de31,
+with an empty HOME, on an otherwise idle machine.
 
 Full build and sign-off, from a clean checkout (3 h 46 min on this
 machine at commit b9b0446, 3 h 37 min at commit 840ad6c; 4 h 32 min at commit 089c407, not counting an
